@@ -1,0 +1,98 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again by a second reading of the plan and the
+requirements. Each row gives a failing case that they showed, its severity, the
+fix taken into the specification, and the bench run or layout run that covers it.
+Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``rel_ready`` registered, a release loaded at the first accepting edge still sees the old ready and is handed over twice.
+     - serious
+     - ``rel_ready`` drives the load enable of the ``rel_`` output register directly; a skid register behind it gives the arbiter a registered condition.
+     - ``backpressure`` (scoreboard fails on a duplicate or lost release, ``rel_data`` held while stalled), ``smoke`` with ``rel_ready`` high; STA from ``rel_ready`` at SS in the placed timing run
+   * - R2
+     - ``rep_ready`` reserving for one request lets a second request in flight take the first one's handles, or halves the creation rate.
+     - serious
+     - ``rep_ready`` holds resources for two requests beyond those accepted: four eligible child banks and two create slots in every parent bank.
+     - ``ready_stream`` (2,000 requests back to back, 4,000 handles, none live twice)
+   * - R3
+     - Two allocations from one bank, or a free racing a free-list read, hand a handle out twice or lose one.
+     - serious
+     - One operation per bank per cycle, no free-list read after a token operation, at most one read in flight, buffer room counted.
+     - ``freelist`` (handles live twice, FREE_COUNT against live children); assertions in the child bank
+   * - R4
+     - The throughput estimate left out free-list reads.
+     - serious
+     - Four-entry free-handle buffer, lazy refill only in idle slots.
+     - ``workload`` prints ``FIGURE completions_per_kcycle`` past the end of the never-used entries, and pops per allocation
+   * - R5
+     - Tables never initialized, so stale or random entries pass as live after a reset.
+     - serious
+     - All sixteen table banks are swept invalid with good parity after every core reset, before credits and ``rep_ready``.
+     - ``core_reset`` (old handles reused after a reset in mid-traffic), ``errors`` (token to a never-used handle)
+   * - R6
+     - Registers behind a clock gate miss the synchronous reset.
+     - serious
+     - The synchronized reset is a term of every bank's clock enable.
+     - Four-state reset simulation with no unknown control output; scan shift simulation followed by reset (first full pass)
+   * - R7
+     - A core reset alone over-credits the completion ports.
+     - serious
+     - ``rst_n`` is the slice datapath reset; senders clear their credits while it is low, as the interface document states.
+     - ``core_reset`` (senders clear credits; no credit error; every child completes)
+   * - R8
+     - An APB access across a short core reset ends with PSLVERR yet takes effect.
+     - serious
+     - Requests are raised only while running; the core's edge detector resets to seen and refuses while not running.
+     - ``core_reset`` (resets of 2 to 40 cycles across a write and a read-to-clear)
+   * - R9
+     - Handshake outputs stay high for a cycle into reset.
+     - serious
+     - ``cmp_credit``, ``rep_ready`` and ``rel_valid`` are gated by the synchronized reset.
+     - ``core_reset`` (no handshake or credit while in reset)
+   * - R10
+     - Macro clock pins hung on leaves after the tree is built break its skew.
+     - serious
+     - Macro clock pins are tree sinks with their real load, a leaf buffer for each macro.
+     - Clock report by sink group after routing (first full pass)
+   * - R11
+     - The queue depth could be set to reach a cell count.
+     - minor
+     - None: the depth stays within 4 to 8, where the throughput goal holds, and serves the function.
+     - First synthesis records the cell count at the chosen depth; ``workload`` measures throughput there
+   * - S1
+     - One free create slot per parent bank does not cover two requests: with releases stalled and one slot taken, two requests for one parent bank lose a create.
+     - serious
+     - Parent create queues are four deep, ``rep_ready`` needs two free slots in every parent bank after the requests already accepted, and creates issue even while the release buffer is full.
+     - ``backpressure`` (requests for one parent bank while ``rel_ready`` is low)
+   * - S2
+     - A core reset strands live parent handles and buffers, and a fabric copy from before the reset can complete a new child.
+     - serious
+     - The reset contract: ingress takes back every parent handle, the buffer manager every buffer, and the slice flushes the fabric copies while ``rst_n`` is low.
+     - ``core_reset`` (the bench's neighbours follow the contract)
+   * - S3
+     - A core reset clears the APB answer while the APB side is still sampling it.
+     - serious
+     - The core's answer registers are not reset.
+     - ``core_reset`` (resets just after an access is answered)
+   * - S4
+     - An APB access waits for the whole of a long core reset.
+     - serious
+     - The APB side ends a waiting access with PSLVERR when the running flag falls.
+     - ``core_reset`` (a long reset during an access)
+   * - S5
+     - A child bank's clock gate stops before its free-handle buffer is refilled from the free list, so ``rep_ready`` stays low.
+     - serious
+     - The child bank's clock enable includes a refill wanted from the never-used counter or from the free list.
+     - ``freelist`` (buffer emptied by creates, then a token that leaves bits set, then no traffic)
