@@ -1,0 +1,373 @@
+Glarus-RCS plan
+===============
+
+Glarus-RCS is the replica completion scoreboard of one packet slice, built as one
+flat block, ``rcs``, in ASAP7 with a 900 MHz core clock ``clk``, a 100 MHz APB
+clock ``pclk`` and twenty ``fakeregfile_128x64`` macros. What you see at its ports
+and registers is in the interface document. This plan gives its units, pipelines,
+memories, clocks, floorplan and the budgets behind them.
+
+Data flow
+---------
+
+Tokens enter sixteen completion ports on the west edge and land in four token
+FIFO macros, one per group of four ports. Each group drains one token per cycle
+into a lane. The completion crossbar sends the four lanes to eight child bank
+engines by handle bits [2:0]. A child engine clears the port's bit in its table
+entry and, when the bitmap empties, sends a child-done operation through the chain
+crossbar to one of eight parent bank engines. A parent engine decrements the
+count and, when it reaches zero, puts the release into its release buffer. The
+release arbiter sends one release per cycle to the east port. Replication
+requests enter at the north edge. The replication intake takes child handles
+from the child banks and sends create operations to the child and parent banks.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Module
+     - Count
+     - Job
+   * - ``rcs``
+     - 1
+     - Top: reset synchronizers, the running flag, output gating, scan ports
+   * - ``rcs_cmp_group``
+     - 4
+     - Four ports: staging, credits, FIFO write and read arbitration, one FIFO macro, one lane
+   * - ``rcs_cmp_xbar``
+     - 1
+     - Four lanes to eight child banks, grants within each bank's room
+   * - ``rcs_child_bank``
+     - 8
+     - Create queue, conflict queue, read-modify-write pipeline with forward, free list, child-done buffer, clock gate, table sweep
+   * - ``rcs_chain_xbar``
+     - 1
+     - Eight child-done buffers to eight parent banks, two per parent bank per cycle, round robin
+   * - ``rcs_parent_bank``
+     - 8
+     - Create queue, conflict queue, read-modify-write pipeline with forward, release buffer, clock gate, table sweep
+   * - ``rcs_release_arb``
+     - 1
+     - Eight release buffers to the east port, round robin, output register and skid register
+   * - ``rcs_rep_intake``
+     - 1
+     - Request register, child allocation, create operations, handle return, ``rep_ready``
+   * - ``rcs_apb_regs``
+     - 1
+     - APB slave on ``pclk``, handshake to the core, registers and counters on ``clk``
+   * - ``rcs_sram_128x64``
+     - 20
+     - Wrapper of ``fakeregfile_128x64``
+   * - ``rcs_clock_gate``
+     - 16
+     - Wrapper of the ICG cell
+   * - ``rcs_sync``
+     -
+     - Two-register synchronizer
+   * - ``rcs_reset_sync``
+     - 2
+     - Reset synchronizer
+
+Each module sits in a file of its own name under ``rtl/``. Registers are reset
+synchronously by the synchronized reset of their domain, because the ASAP7 scan
+cells have no reset pin. The signal ``reset`` below is that synchronized core
+reset, active high.
+
+Completion group
+~~~~~~~~~~~~~~~~
+
+Each port has four staging slots, written straight from the pins. A token that
+arrives while the port holds no credit is dropped as error 1. Each port keeps the
+credits that the sender holds (``held``) and the credits that it owes
+(``owed``); staged tokens, held credits and owed credits add up to four. Reset
+sets ``owed`` to four, and one credit pulse leaves per cycle while ``owed`` is
+nonzero and the core is running. Writing one or two tokens into the FIFO adds one
+or two to ``owed``.
+
+The FIFO macro holds 32 words for each port at word addresses 32q to 32q+31, q
+being the port within the group, two tokens to a word. Each port keeps write and
+read pointers in tokens (six bits each, with a wrap bit). Each cycle the write
+arbiter picks one port, round robin among those with a staged token and FIFO
+room, and writes a full word when two tokens are staged and the write pointer is
+even, or else one half word with the mask. Each cycle the read arbiter picks one
+port, round robin among those with queued tokens, and reads its word at the read
+pointer, taking its one or two tokens. The read issues only when the lane buffer
+holds no more than two tokens, counting those of a read in flight, so the four
+token lane buffer never overflows and a stream of half words still drains one
+token per cycle. A read of the word written at the same edge returns the old
+word, which is why a read only covers tokens written at earlier edges.
+
+At the lane each token's parity and port field are checked. A bad token is
+dropped as error 0. A good one keeps only its entry index (handle bits [10:3]),
+its bank (bits [2:0]) and its port, 15 bits.
+
+Ports of ``rcs_cmp_group #(GROUP)``: ``clk``, ``reset``, ``running``,
+``cmp_valid[3:0]``, ``cmp_token[127:0]``, ``cmp_credit[3:0]`` (registered),
+``lane_valid``, ``lane_handle[10:0]``, ``lane_port[3:0]`` (the lane buffer's
+head, registered), ``lane_grant`` (from the crossbar), ``err_token``,
+``err_credit[3:0]``.
+
+Completion crossbar
+~~~~~~~~~~~~~~~~~~~
+
+Each child bank reports the free slots of its conflict queue as ``room``, from a
+register. For each bank the crossbar grants the lanes that address it, starting
+from a lane that rotates each cycle, up to ``room``. A granted lane pops its head
+at the edge. A lane whose bank is full holds its token. Since the queue pops at
+most one operation per cycle, the registered room can only understate the true
+room, and no operation is ever refused.
+
+Ports of ``rcs_cmp_xbar``: ``clk``, ``reset``, ``lane_valid[3:0]``,
+``lane_handle[43:0]``, ``lane_port[15:0]``, ``lane_grant[3:0]``,
+``bank_room[8*4-1:0]`` (four bits a bank), ``bank_push[8*4-1:0]`` (bit 4b+l:
+lane l pushes into bank b), ``op_entry[31:0]`` and ``op_port[15:0]`` (the lanes'
+entry index and port, shared by all banks).
+
+Child bank engine
+~~~~~~~~~~~~~~~~~
+
+One operation issues per cycle, in this order: the table sweep after reset, the
+head of the create queue, the head of the conflict queue, a free-list read. An
+issued operation's address is captured by the macro at the issue edge (stage 1).
+In the next cycle the macro's data, or the forwarded result, is modified and
+written back, and the result register is loaded at the same edge (stage 2).
+Only the operation issued in the next cycle can read stale data: if it names the
+same entry it takes the result register through the forward mux. A write uses
+the bit mask of its half, so the other entry of the word needs no forward.
+
+- A create writes the whole entry (valid, bitmap, parent handle, error clear,
+  parity) without using the read data.
+- A token operation checks parity, valid and the port bit, clears the bit, and
+  writes back. If the bitmap is then zero the entry is freed and a child-done
+  operation (parent handle, error bit) goes into the child-done buffer. A token
+  operation issues only when the two-entry child-done buffer has room for it and
+  for the operation in flight.
+- A free-list read (pop) reads the head of the free list and moves the head to
+  the next entry. The popped entry goes into the free-handle buffer.
+
+Free list. Each bank hands out entries from a four-entry free-handle buffer. After
+reset a counter refills it with the 256 never-used entries, one per cycle while
+the buffer has room. A freed entry goes into the buffer when it has room, and is
+written as zero. Otherwise it is linked onto the free list: its word gets the
+current head in bits [7:0] and the head register takes the entry. A pop issues
+only when the counter is used up, the list is not empty, the buffer holds one
+handle or none, the create and conflict queues leave the slot idle, and the
+operation in flight is neither a token operation (which may move the head at its
+write-back) nor a pop. So at most one pop is ever in flight, it never reads a
+head that is about to change, and the buffer always has room for its result.
+Never-used entries, buffer, list, the pop in flight and the live children always
+add up to 256; FREE_COUNT reports the first four summed.
+
+Allocation. The bank shows its buffer's head entry and count, and the free slots
+of its two-entry create queue, all from registers. When the intake allocates from
+the bank, the bank pops the buffer and pushes a create for that entry into the
+create queue at the same edge.
+
+Clock gate. Every register of the bank sits behind one ``rcs_clock_gate`` whose
+test enable is ``scan_en``. The enable is high while the bank is in reset or
+sweeping, when an operation or an allocation arrives, while a queue or the
+child-done buffer is not empty or an operation is in flight, and while the
+buffer wants a refill from the counter or from the list. Including reset lets
+every gated register see the synchronous reset; including the refill terms lets
+a pop complete in a bank that has no other work.
+
+Ports of ``rcs_child_bank #(BANK, CONFLICT_DEPTH)``: ``clk``, ``reset``,
+``scan_en``, ``swept``, ``tok_push[3:0]``, ``tok_entry[31:0]``,
+``tok_port[15:0]``, ``room[3:0]``, ``alloc``, ``alloc_parent[10:0]``,
+``alloc_bitmap[15:0]``, ``alloc_bad_parity``, ``hand_entry[7:0]``,
+``hand_count[2:0]``, ``create_room[1:0]``, ``done_valid``,
+``done_parent[10:0]``, ``done_error``, ``done_grant``, ``err_invalid``,
+``err_port_clear``, ``err_parity``, ``completed``, ``popped``,
+``free_count[8:0]``.
+
+Parent bank engine
+~~~~~~~~~~~~~~~~~~
+
+Creates issue first, from a four-entry create queue, then decrements from the
+conflict queue, which takes up to two child-done operations per cycle. A create
+writes the whole entry and passes through stage 2 like any operation, so the
+forward covers a decrement right behind it. A decrement checks parity, valid and
+a nonzero count, subtracts one and writes back, or, at zero, writes the entry
+invalid and puts the release into the two-entry release buffer. A decrement
+issues only when the release buffer has room for it and for the operation in
+flight; creates produce no release and issue regardless. The clock gate follows
+the child bank's rule without the refill terms.
+
+Ports of ``rcs_parent_bank #(BANK, CONFLICT_DEPTH)``: ``clk``, ``reset``,
+``scan_en``, ``swept``, ``create``, ``create_entry[7:0]``,
+``create_count[5:0]``, ``create_head[11:0]``, ``create_queue[2:0]``,
+``create_bad_parity``, ``create_room[2:0]``, ``dec_push[1:0]``,
+``dec_entry[15:0]``, ``dec_error[1:0]``, ``room[3:0]``, ``rel_valid``,
+``rel_data[27:0]``, ``rel_grant``, ``err_invalid``, ``err_zero``,
+``err_parity``.
+
+Chain crossbar
+~~~~~~~~~~~~~~
+
+For each parent bank the chain crossbar grants up to two child banks whose
+child-done head addresses it, within the parent bank's registered room, starting
+from a child bank that rotates each cycle.
+
+Ports of ``rcs_chain_xbar``: ``clk``, ``reset``, ``done_valid[7:0]``,
+``done_parent[87:0]``, ``done_error[7:0]``, ``done_grant[7:0]``,
+``parent_room[31:0]``, ``dec_push[15:0]``, ``dec_entry[127:0]``,
+``dec_error[15:0]`` (two slots per parent bank).
+
+Release arbiter
+~~~~~~~~~~~~~~~
+
+The output register drives ``rel_valid`` and ``rel_data``. It loads when it is
+empty or ``rel_ready`` is high, from the skid register if that holds a release,
+else from the arbiter. The arbiter grants one release buffer, round robin, only
+while the skid register is empty, and its release goes to the output register if
+that loads at the same edge, else to the skid register. ``rel_ready`` thus
+reaches only the output register's load enable and the skid register's, and the
+arbiter sees a registered condition.
+
+Ports of ``rcs_release_arb``: ``clk``, ``reset``, ``buf_valid[7:0]``,
+``buf_data[223:0]``, ``buf_grant[7:0]``, ``rel_valid`` (before reset gating),
+``rel_data[27:0]``, ``rel_ready``, ``released`` (a pulse per handover).
+
+Replication intake
+~~~~~~~~~~~~~~~~~~
+
+A request is captured in the request register at the edge of its handshake
+(edge k). In the next cycle the intake allocates child 0 from the first eligible
+bank at or after a rotating pointer and child 1 from the next eligible one. A bank
+is eligible when its buffer holds a handle and its create queue has a free slot.
+The allocations, the parent create and the handle register all take effect at
+edge k+1. ``rep_ready`` is loaded at the same edge: it is high when, after this
+cycle's allocations, at least four banks are still eligible and every parent
+bank's create queue has two free slots after this cycle's create. Two later
+requests can then take two handles each from distinct banks and a create slot
+each in any parent bank. The parity injection flags from the registers are
+applied to the first child, and the first parent, created after they are set.
+
+Ports of ``rcs_rep_intake``: ``clk``, ``reset``, ``running``, ``rep_valid``,
+``rep_data[63:0]``, ``rep_ready`` (before reset gating), ``rep_handles[23:0]``,
+``hand_entry[63:0]``, ``hand_count[23:0]``, ``child_create_room[15:0]``,
+``alloc[7:0]``, ``alloc_parent[10:0]``, ``alloc_bitmap[127:0]``,
+``alloc_bad_parity[7:0]``, ``parent_create_room[23:0]``, ``create[7:0]``,
+``create_entry[7:0]``, ``create_count[5:0]``, ``create_head[11:0]``,
+``create_queue[2:0]``, ``create_bad_parity``, ``inject_child``,
+``inject_parent``, ``inject_child_used``, ``inject_parent_used``,
+``err_empty``, ``created[1:0]``.
+
+APB registers
+~~~~~~~~~~~~~
+
+On ``pclk``, the slave holds address, write flag and write data in registers and
+raises a request, but only while the synchronized running flag is high and the
+synchronized acknowledge is low; otherwise it ends the access at once with
+``apb_pslverr``. When the acknowledge arrives it takes the core's answer (read
+data and refused flag), drives ``apb_pready`` for one cycle and drops the
+request. If the running flag falls while the request waits, it ends the access
+with ``apb_pslverr`` and drops the request.
+
+On ``clk``, a request is taken on its rising edge, seen through a synchronizer.
+The register that detects the edge resets to high, so a request held across a
+core reset is never taken. A request that rises while the core is not running is
+refused. The core performs the access in one cycle, loads its answer registers
+and raises the acknowledge, which falls after the request falls. The answer
+registers are not reset, so an answer captured before a core reset stays stable
+until the APB side has read it. The synchronizer registers are not reset either,
+so each side sees the other's true state as soon as its own reset ends.
+
+Held signals cross by the handshake: address, write flag and write data from
+``pclk`` to ``clk``, read data and refused flag back. Each is stable from before
+the request (or acknowledge) rises until after it falls.
+
+Ports of ``rcs_apb_regs``: ``pclk``, ``apb_reset``, the ``apb_`` ports,
+``clk``, ``reset``, ``running``, ``conflict_depth[3:0]``, error pulse vectors,
+counter pulse vectors, ``free_count[71:0]``, ``inject_child``,
+``inject_parent``, ``inject_child_used``, ``inject_parent_used``.
+
+Memories
+--------
+
+``rcs_sram_128x64`` wraps one ``fakeregfile_128x64`` with both clock pins on
+``clk``. Its ports are ``clk``, ``read_enable``, ``read_address[6:0]``,
+``read_data[63:0]``, ``write_enable``, ``write_address[6:0]``,
+``write_data[63:0]``, ``write_mask[63:0]``. The macro's read data holds until the
+next read. The simulation model in ``sim/`` returns the old word to a read of the
+word that is written at the same edge, and writes only the bits whose mask bit is
+high.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 1
+     - Token into its staging slot
+   * - 2
+     - Token written into its FIFO macro
+   * - 3
+     - Read address captured by the FIFO macro
+   * - 4
+     - Read data into the lane buffer, after the token check
+   * - 5
+     - Crossbar into the child conflict queue
+   * - 6
+     - Child read address captured
+   * - 7
+     - Forward, bit clear, zero detect, parity; write-back and child-done captured
+   * - 8
+     - Chain crossbar into the parent conflict queue
+   * - 9
+     - Parent read address captured
+   * - 10
+     - Forward, decrement, zero detect; write-back and release captured
+   * - 11
+     - Release in the output register, on ``rel_valid``
+
+The release latency is 11 cycles against a limit of 14.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 1,111 ps
+     - Every register of the core, the forty macro clock pins, and the core side of the APB handshake
+   * - ``pclk``
+     - 10 ns
+     - The APB slave: held address and data, request, answer capture and the APB outputs
+
+The clocks are asynchronous. Three signals cross from one to the other, each
+through an ``rcs_sync`` of two registers: the request (``pclk`` to ``clk``), the
+acknowledge and the running flag (``clk`` to ``pclk``). The address, write flag,
+write data, read data and refused flag are held registers, read only on the far
+side's synchronized request or acknowledge. Each crossing path is bounded by one
+core period (1,111 ps) with no hold check, so the held data settles well before
+the synchronized control that qualifies it.
+
+``rst_n`` and ``presetn`` enter ``rcs_reset_sync`` instances of two registers
+each, and every register of the domain takes the synchronized reset as a
+synchronous reset. The asynchronous inputs are bounded to one core period as
+well.
+
+Test mode
+---------
+
+Every register becomes an ASAP7 scan register (``SDFHx1``) after the floorplan,
+and the chains are stitched by location after global placement: chains 0 to 22
+on ``clk`` and chain 23 on ``pclk``, at most 500 registers each. The scan cells
+have only an inverted output, so a chain inverts where it passes through one.
+No chain ends on the first register of a synchronizer. ``scan_en`` drives the
+scan enable of every register through its own buffer tree, and the test enable
+of the sixteen bank clock gates, so that the gated registers shift whatever
+their enable. In ``shift`` mode both clocks run at 10 ns.
