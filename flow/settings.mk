@@ -1,0 +1,67 @@
+# rcs flow settings
+
+# design
+export DESIGN_NAME = rcs
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export SDC_FILE = constraints/rcs_func.sdc
+export MACRO_NAME = fakeregfile_128x64
+export NUM_CORES = 8
+
+# libraries, slow corner, LVT; the macro's last, since the first file sets the units
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export LIB_FILES = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/fakeregfile_128x64.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# Beside the platform's own list, bar the flops that have no scan twin (DFFHQx4, falling-edge
+# and reset flops) and the latches. The RTL's ICGx1 instances stay, since placed cells are kept.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export MACRO_HALO = 1.08
+export MACRO_HALO_PINS = 3.0
+export MIN_BAND_WIDTH = 4.32
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_SUPPLY_LAYER = M8
+export MAX_SUPPLY_LAYER = M9
+
+# floorplan bands, by instance path
+export FIFO_MACROS = u_cmp_group_*/u_fifo/u_macro
+export CHILD_MACROS = u_child_bank_*/u_sram/u_macro
+export PARENT_MACROS = u_parent_bank_*/u_sram/u_macro
+export PORT_CELLS = u_cmp_group_*
+export CROSSBAR_CELLS = u_cmp_xbar/*
+export CHILD_CELLS = u_child_bank_*
+export CENTER_CELLS = u_chain_xbar/* u_rep_intake/* u_apb_regs/*
+export PARENT_CELLS = u_parent_bank_* u_release_arb/*
+export EAST_CELLS = u_release_arb/rel_*
+
+# power grid
+export PDN_RAIL_PITCH = 0.54
+export PDN_STRAP_PITCH = 5.4
+export PDN_TOP_PITCH = 10.8
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# scan
+export SCAN_CHAINS_CORE = 23
+export SCAN_CHAIN_MAX = 500
+export ASYNC_INPUTS = rst_n presetn
