@@ -1,6 +1,6 @@
 // Glarus-RCS scoreboard top
 module rcs #(
-  parameter int CONFLICT_DEPTH = 4
+  parameter int CONFLICT_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
