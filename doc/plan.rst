@@ -371,3 +371,122 @@ No chain ends on the first register of a synchronizer. ``scan_en`` drives the
 scan enable of every register through its own buffer tree, and the test enable
 of the sixteen bank clock gates, so that the gated registers shift whatever
 their enable. In ``shift`` mode both clocks run at 10 ns.
+
+Sizes
+-----
+
+The conflict queues set most of the area. The first synthesis at depths 4, 6
+and 8 gave 42,389, 44,364 and 45,860 cells, so ``CONFLICT_DEPTH`` is 8, the
+depth nearest the planned 50,000 cells (the run record Conflict depth from the
+first synthesis). The block then holds 9,428 registers. The outline, the bands
+and the macro columns are derived from the synthesized area in the layout
+guide, section Floorplan.
+
+Throughput
+----------
+
+At the peak offered load each child bank receives half a token per cycle on
+average (four lanes over eight banks) and one create for every child that the
+workload completes. A workload with four owed ports per child and 3.5
+completions per cycle creates 0.875 children per cycle, about 0.11 per bank.
+Free-list reads are needed only for entries that found the free-handle buffer
+full when they were freed. Since frees and allocations balance in steady state
+and the buffer refills first from frees, these reads stay well under one per
+allocation, and they take only idle issue slots. Each child bank is then busy
+about 0.6 to 0.7 of its cycles, and each parent bank about 0.11. The lanes lose
+throughput only when two or more of them wait on one bank whose queue is full;
+with eight entries per queue this is rare. The workload run measures the
+result (``FIGURE completions_per_kcycle``, goal 3,500).
+
+A child-done operation needs room for itself and for one in flight in the
+two-entry child-done buffer, so a bank whose every token completes a child
+issues at most two tokens in three cycles. That still exceeds the half token
+per cycle that a bank receives.
+
+Port budgets
+------------
+
+Ports are timed from the mean clock arrival at the registers, so the budget
+inside the block is the period less the outside delay and the setup
+uncertainty, less the register's own setup and the clock skew to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Path
+     - Outside (ps)
+     - Inside (ps)
+     - Logic inside
+   * - ``cmp_valid``, ``cmp_token`` to staging
+     - 555
+     - 521
+     - Input buffer, wire to the port strip, slot load enable
+   * - ``rep_valid``, ``rep_data`` to the request register
+     - 445
+     - 631
+     - Input buffer, wire, load enable
+   * - ``rel_ready`` to the ``rel_`` output and skid registers
+     - 500
+     - 576
+     - Input buffer, fan-out to 30 load enables at the east strip
+   * - Registers to ``cmp_credit``
+     - 555
+     - 521
+     - Clock to output, reset gate, output buffer
+   * - Registers to ``rep_ready``, ``rep_handles``
+     - 445
+     - 631
+     - Clock to output, reset gate on ``rep_ready``, output buffer
+   * - Registers to ``rel_valid``, ``rel_data``
+     - 500
+     - 576
+     - Clock to output, reset gate on ``rel_valid``, output buffer
+   * - APB inputs and outputs
+     - 4,000
+     - 5,965
+     - Held registers and the APB state machine on ``pclk``
+
+Every input meets a register within a few microns of its pin, so the longest of
+these paths is a few buffers. The hold budget at the ports is the clock's
+arrival at the register less the mean arrival, which the tree keeps within its
+skew.
+
+Clock tree
+----------
+
+The tree starts at the ``clk`` pin on the south edge, under the center strip,
+and reaches every register and all forty macro clock pins within 350 ps, with
+a skew of at most 80 ps. The farthest sinks lie at the north corners, about
+60 um across and 190 um up from the root, so the trunk runs on M5 and above.
+The macros' clock pins are sinks with their real load, one leaf buffer for each
+macro, so that they are balanced with the registers beside them. The sixteen
+gated branches are balanced against the free registers.
+
+The one-cycle forward in each bank engine starts at a macro's read data, which
+the tree clocks at the same time as the engine's registers. Its path, the
+macro's 218 ps read with a 10% derate, the forward multiplexer, the modify
+step, zero detect and parity, and the macro's 50 ps write setup, leaves about
+half the period spare at SS.
+
+Hold at the macros
+------------------
+
+The macro's Liberty is typical only and asks for 50 ps of hold on every input
+at every corner, 55 ps with its 10% derate, plus 10 ps of hold uncertainty. A
+register's clock-to-output at FF is about 20 ps, so each path from a register to
+a macro input needs about 45 ps more delay, or one or two delay cells. Twenty
+macros have 2,880 inputs, so about 3,000 to 6,000 small delay cells (170 to
+350 um2) are expected, within the limit of 10% of the cell area for hold
+buffers (about 750 um2).
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry
+only power, as the layout guide, section Power grid, gives in detail. Static
+drop is judged at the typical corner (0.7 V), where 2.5% is 17.5 mV on each of
+VDD and VSS, with 3 mW in each macro (60 mW) on top of the logic's power from
+the workload run. The block is fed at its M9 straps from feed points at a bump
+pitch that a chip integrator would use. The chip's own grid above the block
+adds its drop to this one, so the 2.5% is this block's share.
