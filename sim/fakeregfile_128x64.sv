@@ -13,6 +13,14 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
+  // Start from random words, as the macro does at power-up, so that a table is
+  // safe to use only after the sweep has written it.
+  initial begin
+    for (int word = 0; word < 128; word++) begin
+      mem[word] = {$urandom, $urandom};
+    end
+  end
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
