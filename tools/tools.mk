@@ -31,3 +31,15 @@ define equivalence
 	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))|" tools/eqcheck/rcs.job > $(1)/rcs.job
 	cd $$(realpath $(1)) && $(EQCHECK) --config rcs.job > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
+
+# Simulation in four states from the file list DIR/files.f, shown as it runs and kept in
+# DIR/sim.log. It passes on exit code 0 with a closing line that counts no failure:
+# $(call simulate,DIR,TOP,PLUSARGS)
+simulate = { $(POPPY) sim -f $(1)/files.f --top $(2) --seed 1 $(3); echo $$? > $(1)/sim.status; } 2>&1 \
+    | tee $(1)/sim.log; test "$$(cat $(1)/sim.status)" = 0 && grep -q ": [0-9]* passed, 0 failed$$" $(1)/sim.log
+
+# Options of the layout tool's own, beside OpenROAD's, for the clock tree and the detailed route:
+# a bound on the tree's skew, which the builder would otherwise spend on data paths, and a time
+# limit that ends a detailed route that does not converge.
+export CTS_TOOL_ARGS = -max_skew $(CLOCK_MAX_SKEW)
+export ROUTE_TOOL_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
