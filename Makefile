@@ -11,8 +11,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 STAMP = scripts/stamp
 OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: synth floorplan pdn place picture equivalence early flow-check flow-check-cases ci-flow test tcl clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
+        vt-mix report-cases picture equivalence early flow-check flow-check-cases ci-flow signoff-source test tcl clean-flow FORCE
 
 # Each stage runs when the content of what it reads changes: its script, the files before it
 # and the settings it uses. A stamp file changes only then, and the stage depends on it alone.
@@ -23,13 +25,26 @@ COMMON_VARS = DESIGN_NAME LIB_FILES TECH_LEF SC_LEF MACRO_LEF SET_RC_TCL DONT_US
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE TAP_CELL_NAME TAP_DISTANCE \
                  MACRO_HALO MACRO_HALO_PINS MIN_BAND_WIDTH IO_PLACER_H IO_PLACER_V PLATFORM_DIR \
                  FIFO_MACROS CHILD_MACROS PARENT_MACROS PORT_CELLS CROSSBAR_CELLS CHILD_CELLS \
-                 CENTER_CELLS PARENT_CELLS EAST_CELLS
-PDN_VARS = PDN_RAIL_PITCH PDN_STRAP_PITCH PDN_TOP_PITCH MACRO_NAME MAX_SUPPLY_LAYER
+                 CENTER_CELLS PARENT_CELLS EAST_CELLS PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_STRAP_WIDTH \
+                 PDN_STRAP_SPACING
+PDN_VARS = PDN_RAIL_PITCH PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_STRAP_WIDTH PDN_STRAP_SPACING PDN_TOP_PITCH \
+           PDN_STACK_ROWS PDN_TOP_WIDTH PDN_SRAM_PITCH MACRO_NAME MAX_SUPPLY_LAYER
 SCAN_SWAP_VARS = SCAN_CHAIN_MAX
 GLOBAL_PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SCAN_STITCH_VARS = SCAN_CHAINS_CORE SCAN_CHAIN_MAX ASYNC_INPUTS
 DETAIL_PLACE_VARS = TAP_CELL_NAME MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 REPORT_PLACED_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CORNER_VARS = FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES SLVT_LEF LVT_ONLY_CELLS HOLD_CELLS \
+              CLOCK_WIRE_LAYER
+CTS_VARS = $(CORNER_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHILD_MACROS PARENT_MACROS \
+           CLOCK_ROOT_BUFFER MACRO_CLOCK_BUFFER CLOCK_BUFFERS CTS_TOOL_ARGS PORT_BUFFER
+TIMING_REPAIR_VARS = $(CORNER_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN \
+                     SLEW_MARGIN CAP_MARGIN
+GLOBAL_ROUTE_VARS = $(TIMING_REPAIR_VARS) ROUTING_ADJUSTMENT
+DETAIL_ROUTE_VARS = $(CORNER_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TOOL_ARGS
+ECO_VARS = $(DETAIL_ROUTE_VARS) ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+FINAL_VARS = FILL_CELLS TAP_CELL_NAME
+POST_TREE_FILES = flow/corners.tcl $(SHIFT_SDC_FILE)
 
 # synthesis
 synth: $(NETLIST)
@@ -60,11 +75,20 @@ $(eval $(call stage,global_place,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/global_pl
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb,$(FLOW_DIR)/scan_stitch.odb,$(SCAN_STITCH_VARS)))
 $(eval $(call stage,detail_place,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/detail_place.odb,$(DETAIL_PLACE_VARS)))
 $(eval $(call stage,report_placed,$(FLOW_DIR)/detail_place.odb,$(FLOW_DIR)/reports/placed_timing.txt,$(REPORT_PLACED_VARS)))
+$(eval $(call stage,cts,$(FLOW_DIR)/detail_place.odb flow/corners.tcl,$(FLOW_DIR)/cts.odb,$(CTS_VARS)))
+$(eval $(call stage,timing_repair,$(FLOW_DIR)/cts.odb $(POST_TREE_FILES),$(FLOW_DIR)/timing_repair.odb,$(TIMING_REPAIR_VARS)))
+$(eval $(call stage,global_route,$(FLOW_DIR)/timing_repair.odb $(POST_TREE_FILES),$(FLOW_DIR)/global_route.odb,$(GLOBAL_ROUTE_VARS)))
+$(eval $(call stage,detail_route,$(FLOW_DIR)/global_route.odb $(POST_TREE_FILES),$(FLOW_DIR)/detail_route.odb,$(DETAIL_ROUTE_VARS)))
+$(eval $(call stage,eco,$(FLOW_DIR)/detail_route.odb $(POST_TREE_FILES),$(FLOW_DIR)/eco.odb,$(ECO_VARS)))
+$(eval $(call stage,final,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final.odb,$(FINAL_VARS)))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/reports/placed_timing.txt
 	@sed -n '/^group/,/^worst setup slack/p' $<
+cts: $(FLOW_DIR)/timing_repair.odb
+global-route: $(FLOW_DIR)/global_route.odb
+route: $(FLOW_DIR)/final.odb
 
 # picture of the placed layout
 picture: $(FLOW_DIR)/detail_place.png
@@ -76,6 +100,29 @@ $(FLOW_DIR)/detail_place.png: $(STAMPS)/picture.sum
 	PICTURE_DEF=$(FLOW_DIR)/detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	@echo "picture: $@"
+
+# GDS of the final layout, merged with the cells' layouts
+gds: $(FLOW_DIR)/final.gds
+
+$(STAMPS)/gds.sum: FORCE $(FLOW_DIR)/final.odb
+	@$(STAMP) $@ flow/gds.py $(FLOW_DIR)/final.def $(KLAYOUT_TECH) $(CELL_GDS) -- \
+	    $(call values,TECH_LEF SC_LEF SLVT_LEF MACRO_LEF GDS_ALLOW_EMPTY)
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
+	FINAL_DEF=$(FLOW_DIR)/final.def FINAL_GDS=$@ $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -2 $(FLOW_DIR)/logs/gds.log
+
+# picture of the routed layout, 800 pixels wide in 256 colors
+routed-picture: $(FLOW_DIR)/rcs_routed.png
+
+$(STAMPS)/routed_picture.sum: FORCE $(FLOW_DIR)/final.odb
+	@$(STAMP) $@ flow/picture.tcl flow/palette.py $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/rcs_routed.png: $(STAMPS)/routed_picture.sum
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+	$(KLAYOUT_PYTHON) flow/palette.py $(FLOW_DIR)/final.png $@
 
 # placed netlist against the RTL
 EQ_DIR ?= $(BUILD)/equivalence
@@ -98,8 +145,49 @@ flow-check-cases: $(FLOW_DIR)/detail_place.odb
 ci-flow: $(FLOW_DIR)/scan_stitch.odb
 	$(call layout_shown,ci_checks)
 
-# the flow's own tests
-test: ci-flow flow-check flow-check-cases
+# every stage from the RTL to the GDS and the picture of the routed layout
+all: gds routed-picture
+
+# The whole sign-off, then the project's own checks. Every check runs, and the target fails if
+# any of them failed.
+SIGNOFF_DIR ?= $(BUILD)/signoff/full
+TIMING_DIR ?= $(BUILD)/signoff/timing
+OWN_CHECKS ?= flow-check flow-check-cases clock-report vt-mix report-cases scan-shift reset-sim
+signoff: gds
+	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
+	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	    exit $$status
+
+# sign-off's timing checks alone, between layouts
+signoff-timing: gds
+	signoff run signoff/rcs.toml -j $(NUM_CORES) --only slack,electrical,clocks --out $(TIMING_DIR)
+
+# clock tree by sink group, and the threshold voltage mix, of the routed layout
+CLOCK_REPORT_DEF ?= $(FLOW_DIR)/final.def
+CLOCK_REPORT_OUT ?= $(FLOW_DIR)/reports/clock_report.txt
+clock-report: $(FLOW_DIR)/final.odb
+	@mkdir -p $(dir $(CLOCK_REPORT_OUT))
+	CLOCK_REPORT_DEF=$(CLOCK_REPORT_DEF) CLOCK_REPORT_OUT=$(CLOCK_REPORT_OUT) CLOCK_REPORT_CASE=$(CLOCK_REPORT_CASE) \
+	    $(call layout_script,scripts/clock_report.tcl) > $(CLOCK_REPORT_OUT:.txt=.log) 2>&1; \
+	    status=$$?; cat $(CLOCK_REPORT_OUT); grep -h "^clock report\|^FAIL\|^failed" $(CLOCK_REPORT_OUT:.txt=.log); \
+	    exit $$status
+
+vt-mix: $(FLOW_DIR)/final.odb
+	scripts/vt_mix $(FLOW_DIR)/final.def
+
+# the bad inputs that the clock report and the Vt mix must refuse
+report-cases: $(FLOW_DIR)/final.odb
+	tests/report_cases
+
+# sign-off's source checks: lock, design.json, the bench and its mutants
+BENCH_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_SOURCE_DIR ?= $(BUILD)/signoff/source
+signoff-source:
+	signoff run signoff/rcs.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_SOURCE_DIR)
+
+# the test command: sign-off's source checks, the flow through placement with its checks,
+# equivalence of the placed netlist, and sign-off's early checks on it
+test: signoff-source ci-flow flow-check flow-check-cases equivalence early
 
 # any layout script in the flow's environment, as in: make tcl SCRIPT=flow/extra.tcl
 tcl:
@@ -108,3 +196,65 @@ tcl:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------------------------
+# Netlist simulations: scan shift through every chain, and reset from an unknown state
+
+.PHONY: scan-shift scan-shift-netlist scan-shift-cases reset-sim reset-sim-rtl reset-sim-synth \
+        reset-sim-placed reset-sim-cases
+
+SIM_DIR ?= $(BUILD)/sim
+SCAN_NETLIST ?= $(FLOW_DIR)/detail_place.v
+SCAN_DIR ?= $(SIM_DIR)/scan_shift
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
+RESET_RTL_FILES ?= $(RTL_FILES)
+RESET_DIR ?= $(SIM_DIR)/reset
+MACRO_MODEL = sim/$(MACRO_NAME).sv
+
+# cell models for a netlist: $(call cell_models,NETLIST,OUT)
+cell_models = scripts/cell_models --lib $(LIB_FILES) --except $(MACRO_NAME) --netlist $(1) --out $(2)
+
+# shift through every chain of a stitched netlist, then reset: $(call scan_shift,NETLIST,DIR)
+define scan_shift
+	@mkdir -p $(2)
+	scripts/scan_shift --netlist $(1) --report $(SCAN_REPORT) --out $(2)
+	$(call cell_models,$(1),$(2)/cells.v)
+	@printf '%s\n' $(2)/cells.v $(MACRO_MODEL) $(1) tests/scan_shift_tb.sv > $(2)/files.f
+	$(call simulate,$(2),scan_shift_tb,+chains=$(2)/chains.hex)
+endef
+
+scan-shift: $(FLOW_DIR)/detail_place.odb
+	$(call scan_shift,$(FLOW_DIR)/detail_place.v,$(SCAN_DIR))
+
+# another stitched netlist, as in: make scan-shift-netlist SCAN_NETLIST=FILE SCAN_REPORT=FILE SCAN_DIR=DIR
+scan-shift-netlist:
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR))
+
+scan-shift-cases: $(FLOW_DIR)/detail_place.odb
+	tests/simulation_cases scan_shift --netlist $(FLOW_DIR)/detail_place.v --report $(SCAN_REPORT)
+
+# reset from an unknown state: $(call reset_sim,DIR,FILES)
+define reset_sim
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) tests/reset_sim_tb.sv > $(1)/files.f
+	$(call simulate,$(1),reset_sim_tb,)
+endef
+
+reset-sim: reset-sim-rtl reset-sim-synth reset-sim-placed
+
+reset-sim-rtl:
+	$(call reset_sim,$(RESET_DIR)/rtl,$(RESET_RTL_FILES) sim/asap7_cells.sv $(MACRO_MODEL))
+
+reset-sim-synth: $(NETLIST)
+	@mkdir -p $(RESET_DIR)/synth
+	$(call cell_models,$(NETLIST),$(RESET_DIR)/synth/cells.v)
+	$(call reset_sim,$(RESET_DIR)/synth,$(RESET_DIR)/synth/cells.v $(MACRO_MODEL) $(NETLIST))
+
+# the placed netlist, with its chains stitched
+reset-sim-placed: $(FLOW_DIR)/detail_place.odb
+	@mkdir -p $(RESET_DIR)/placed
+	$(call cell_models,$(FLOW_DIR)/detail_place.v,$(RESET_DIR)/placed/cells.v)
+	$(call reset_sim,$(RESET_DIR)/placed,$(RESET_DIR)/placed/cells.v $(MACRO_MODEL) $(FLOW_DIR)/detail_place.v)
+
+reset-sim-cases:
+	tests/simulation_cases reset_sim

@@ -65,9 +65,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The scan ports are static in functional use, with scan_en low, and have no budget in this
+# The scan inputs are static in functional use, with scan_en low, and have no budget in this
 # mode. They are bounded like the asynchronous inputs, by one core period with no hold check.
+# The scan outputs need no bound: scan_en gates each of them low in this mode.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 1111 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -2,7 +2,7 @@ Glarus-RCS layout
 =================
 
 The ``rcs`` block is laid out flat in ASAP7, from the synthesized netlist
-through detailed placement with scan. The core clock ``clk`` runs at 1,111 ps
+through scan, placement, the clock tree and routing to a GDS. The core clock ``clk`` runs at 1,111 ps
 and the APB clock ``pclk`` at 10 ns, both timed at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation. The twenty ``fakeregfile_128x64``
 macros stand in five columns of four, and the logic fills the bands between
@@ -45,10 +45,40 @@ constraints and the settings it uses. Each stage saves its database under
      - The same check on bad inputs from ``tests/cases/``, each of which must fail
    * - ``make ci-flow``
      - The flow through global placement and the stitch, then the flow checks
+   * - ``make cts``
+     - Clock tree and timing repair (``cts.odb``, ``timing_repair.odb``)
+   * - ``make global-route``
+     - Global route with repair on the routes (``global_route.odb``)
+   * - ``make route``
+     - Detailed route, routed repair and fill (``detail_route.odb``, ``eco.odb``,
+       ``final.odb``, ``final.def``, ``final.v``)
+   * - ``make gds``
+     - ``build/flow/final.gds``, with every stage before it
+   * - ``make routed-picture``
+     - ``build/flow/rcs_routed.png``, 800 pixels wide
+   * - ``make all``
+     - Every stage from the RTL to the GDS and the routed picture
+   * - ``make clock-report``
+     - Insertion delay, skew and hold cell area by sink group at SS and FF
+       (``reports/clock_report.txt``)
+   * - ``make vt-mix``
+     - Share of each threshold voltage in the routed layout
+   * - ``make report-cases``
+     - The clock report and the Vt mix on bad inputs from ``tests/cases/``, each
+       of which must fail
+   * - ``make signoff-timing``
+     - Sign-off's slack, electrical and clock checks on the routed layout
+       (``build/signoff/timing``)
+   * - ``make signoff``
+     - The whole flow, the whole sign-off (``build/signoff/full``), then the
+       project's own checks; it fails if any of them fails
 
 The settings are in ``flow/settings.mk``, grouped by stage. Logs go to
 ``build/flow/logs/`` and reports to ``build/flow/reports/``. To run a script of
-your own in the flow's environment, use ``make tcl SCRIPT=FILE``.
+your own in the flow's environment, use ``make tcl SCRIPT=FILE``. The layout
+steps run on 8 threads (``NUM_CORES``), and so does sign-off. A whole sign-off
+run takes about 20 minutes and much of the machine's memory, so run only one at
+a time, and ``make signoff-timing`` between layouts.
 
 Stages
 ------
@@ -84,6 +114,24 @@ Stages
    * - Placed timing
      - ``flow/report_placed.tcl``
      - Slack at SS with ideal clocks and the placement wire estimate
+   * - Clock tree
+     - ``flow/cts.tcl``
+     - Buffers on directly driven output ports, root and macro leaf buffers, the tree
+   * - Timing repair
+     - ``flow/timing_repair.tcl``
+     - Port budgets from the tree, limits, setup, then hold, in both modes at SS and FF
+   * - Global route
+     - ``flow/global_route.tcl``
+     - Routes on M2 to M7 without overflow, repair on the routes
+   * - Detailed route
+     - ``flow/detail_route.tcl``
+     - Routes on the tracks, with the router's check
+   * - Routed repair
+     - ``flow/eco.tcl``
+     - Extraction, and repair in place where a scene still misses
+   * - Final layout
+     - ``flow/final.tcl``, ``flow/gds.py``
+     - Fill, last checks, DEF, database, netlist, GDS
 
 Floorplan
 ---------
@@ -203,6 +251,14 @@ found by the instance patterns ``u_cmp_group_*/u_fifo/u_macro``,
 ordered by their bank number. The rows are cut 1.08 um clear of each macro and
 a placement blockage covers the same halo.
 
+A macro's pins need the M5 tracks above them to leave the pin edge. The core's
+M5 straps come in VDD and VSS pairs 0.312 um wide every 5.4 um, cut around the
+macros, and a pair that lines up with a pin column takes those tracks above and
+below the macro. The floorplan therefore moves each macro toward its pin side,
+one 0.054 um site at a time, until its pin column lies at least one site from
+every pair. Only the FIFO column moves (0.108 um west), and its pin halo keeps
+2.88 um. Run 03 in ``runs/`` shows the route without this rule.
+
 Pins
 ~~~~
 
@@ -255,20 +311,42 @@ Power grid
      - 5.4
    * - M8
      - Straps, one net in each 5.4 um period between the M6 pairs
-     - 1.6
+     - 1.9
      - 10.8
    * - M9
      - Straps and the block's supply pins
-     - 1.6
+     - 1.9
      - 10.8
    * - M5 over each SRAM
-     - Macro grid on the M4 supply stripes, joined to M6
+     - Macro grid on the M4 supply stripes, joined to M6 and to M8
      - 0.12
-     - 1.92
+     - 0.96
 
-M7 carries no strap: M8 is joined to the M5 straps by via stacks through M6
-and M7 with a cut pitch of 0.078 um, and M8 to M9 with 0.114 um. Signals use
-M2 to M7, and M8 and M9 carry only the supplies.
+M7 carries no strap: M8 is joined to the M5 straps, in the core and over the
+SRAMs, by via stacks through M6 and M7 with a cut pitch of 0.078 um, and M8 to
+M9 with 0.114 um. A stack has at most eight rows of cuts, so that its M6 pad is
+0.6 um tall, under the deck's 0.64 um for M6 across its direction, and its V6
+and V7 cuts line up, which gives every V7 cut its M7 enclosure. Signals use M2
+to M7, and M8 and M9 carry only the supplies.
+
+Supply feed and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is fed from above by a flip-chip bump array with 43.2 um between
+bumps of one rail, four M8 and M9 periods. VDD bumps stand in rows at
+y = 10.8, 54.0, 97.2, 140.4 and 183.6 um, centered at x = 15.71, 58.91 and
+102.11 um. VSS rows lie half a pitch north and 5.4 um east of them. Each bump
+is a 16 um pad centered over a strap of the other net, so that it lands on the
+two M9 straps of its own net 5.4 um to either side. Sign-off feeds each net at
+five points 4 um apart along each of those straps (``[power]`` in
+``signoff/rcs.toml``).
+
+The drop limit is 2.5% of the supply on each rail, with 3 mW in each macro.
+Sign-off's workload power is 176 mW over 0.024 mm2, about 7 W/mm2, so the drop
+is set by the spreading of each bump's current over M9 and M8 and by the
+current that the macro model draws at one point of its M4 stripes. The M5
+pitch over the SRAMs (0.96 um), the stacks from that grid to M8 and the 1.9 um
+top straps answer those three in turn.
 
 Scan
 ----
@@ -307,6 +385,143 @@ own buffer, because port buffering passes over an input held by case analysis.
 
 The ``scan_en`` tree has 367 buffers in 14 levels, with a fan-out of 64 at
 most, to 8,724 scan flops and the 16 clock gates.
+
+Clock tree
+----------
+
+The ``clk`` tree is built from the layout of its sinks. It reaches 9,365
+flops, the 16 bank clock gates and the 40 clock pins of the twenty macros.
+The gates split the flops into a free part and sixteen gated branches.
+
+.. list-table:: Sinks of ``clk``
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Where
+   * - Flops behind the child bank gates
+     - 8 x 388
+     - Child channel, beside each bank's macro pins
+   * - Flops behind the parent bank gates
+     - 8 x 359
+     - Parent channel
+   * - Free flops
+     - 3,389
+     - Port strip (2,900), center strip (APB, intake, chain crossbar), east strip
+   * - Macro clock pins (``rclk``, ``wclk``), 25 fF each
+     - 40
+     - Top of each macro's pin edge
+
+Structure
+~~~~~~~~~
+
+The root buffer (``BUFx16f``) stands at mid height in the center strip, half
+way between child column B and parent column A, so that it is about as far from
+the port strip as from the east strip and as far from the north end as from the
+south end. The ``clk`` pin lies under the strip at the south edge, and the
+builder puts one repeater on the 96 um from the pin to the root.
+
+Each macro gets a leaf buffer of its own (``BUFx4f``) in its pin halo, level
+with its clock pins, that drives both ``rclk`` and ``wclk``.
+Both the root and the macro buffers are placed before the tree, kept
+(``set_dont_touch``) and their nets are left out of the builder
+(``set_cts_config -skip_nets``). The builder then sees each macro as a single
+sink whose delay includes the buffer and its 50 fF load, and balances it with
+the flops.
+
+The builder runs once, from the clock port, with LVT buffers from ``BUFx4f``
+to ``BUFx16f``. It balances each gated branch (gate, then a subtree of its
+own) against the free flops and the macro buffers. The clock gates themselves
+are reached about 125 ps before the flops, which is the delay of the gate and
+its subtree.
+
+Clock wires are estimated with the resistance and capacitance of M5
+(``set_wire_rc -clock -layer M5``), 19 ohm/um against the platform's 51 for an
+average clock wire, and are routed on M5 to M7.
+
+Budgets
+~~~~~~~
+
+The insertion delay is held to 350 ps and the skew to 80 ps at SS, over every
+flop and macro clock pin. Both count the late arrival from the ``clk`` port,
+with the 5% derate. The builder is given a skew limit of 40 ps, half the
+target. The other half covers the derate between a late and an early arrival
+over the unshared part of a path (up to 10% of about 300 ps, or 30 ps) and the
+difference between the estimated and the routed clock wires. The builder
+reports what it keeps back for legalizing and routing (about 42 ps) within its
+limit.
+
+After the tree, the SDC is read again with ``clock_tree_built`` set, so that
+every port delay counts from the register nearest the mean clock arrival.
+
+Timing repair
+-------------
+
+Every stage from the tree on times four scenes: the functional and the shift
+mode, each at SS and FF. The cells are read at both corners in LVT and SLVT,
+and the macro's typical Liberty at both, with twice the cells' derate from the
+SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Value
+   * - Setup margin
+     - 10 ps at the tree and at global route, 0 on the routed layout
+   * - Hold margin
+     - 10 ps at the tree and at global route, 5 ps on the routed layout
+   * - Slew and capacitance margin
+     - 10% of the Liberty limits (320 ps at SS)
+   * - Cells kept LVT
+     - Flops, clock gates, latches, clock buffers and delay cells
+   * - Delay cells for hold
+     - ``HB1xp67`` to ``HB4xp67``, freed for hold repair alone
+
+Setup repair may use SLVT cells, which must stay under 28% of all cells. The
+delay cells are barred from every repair but hold repair, so that none serves
+as a plain buffer and the hold area stays a count of delay cells and the
+buffers named by hold repair.
+
+Hold at FF is set by the macros and the scan paths. A macro input needs 50 ps
+of hold at every corner, and 10 ps of uncertainty, against a launch of about
+30 ps from a flop at FF, so many of the 2,880 macro inputs take a delay cell.
+In shift mode each scan input is fed straight from the previous flop, and about
+1,550 of them take one too.
+
+``flow/eco.tcl`` extracts the routed layout and times it again. Where a scene
+misses setup or hold, or a slew or capacitance limit is broken, it repairs the
+layout in place, routes the changed nets and extracts again.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and the clock on M5 to M7, where its wires were
+estimated. M8 and M9 carry only the supplies. The global router keeps a quarter
+of each layer's tracks free (``ROUTING_ADJUSTMENT``) and must end with no
+overflow, or the stage stops, so detailed routing never starts on an
+overflowing route. Timing is repaired once more on the global routes, and the
+changed nets are routed again before the stage ends.
+
+The detailed router runs with a time limit of an hour and leaves its markers in
+``build/flow/reports/route_drc.rpt``. The stage fails if any marker is left,
+and so do the routed repair and the final check. Read the report's places
+first, because a count that no longer falls points to fixed shapes (straps,
+pins, obstructions) rather than to crowding.
+
+Fill and views
+~~~~~~~~~~~~~~
+
+After the routed repair, ``flow/final.tcl`` fills every gap in the rows with
+``FILLER`` cells of the row's threshold voltage, checks the placement and the
+routes once more, and writes ``final.odb``, ``final.def`` and ``final.v``.
+``flow/gds.py`` reads the DEF with the platform's layer map, replaces every
+cell's LEF view with its layout from the LVT and SLVT cell libraries, and
+writes ``final.gds``. The platform ships no layout of ``fakeregfile_128x64``,
+so its cell stays empty, and the script fails on any other cell without a
+layout. ``flow/picture.tcl`` and ``flow/palette.py`` draw
+``build/flow/rcs_routed.png``, 800 pixels wide in 256 colors.
 
 Checks
 ------
@@ -355,6 +570,26 @@ tracks, and a supply pin that is not on its net or a grid that is not whole.
 Cells are not yet on their rows after global placement, so the grid is judged
 alone there, and with the cells after detailed placement.
 
+Two checks of the routed layout measure what sign-off does not.
+``scripts/clock_report.tcl`` reads ``final.def``, extracts its wires and times
+it at SS and FF. It sorts the ``clk`` sinks into groups: the free flops of each
+unit, the flops behind each bank's clock gate and the 40 macro clock pins. For
+each group it gives the latest arrival (the insertion delay) and the spread of
+arrivals (the skew) at both corners, and the area of the hold cells that feed
+the group's inputs, through any further buffers. Hold cells are the delay cells
+and the buffers that hold repair names. The report fails when an insertion
+delay at SS is over 350 ps, the skew at SS is over 80 ps, the hold cells reach
+10% of the cell area, or a sink has no clock arrival. ``scripts/vt_mix`` counts
+the cells of each threshold voltage in ``final.def``, taps and fill aside, and
+fails when SLVT cells are over 28% of them or a flop, clock gate or clock
+buffer is not LVT.
+
+``make report-cases`` runs both on the bad inputs in ``tests/cases/clock_report``
+and ``tests/cases/vt_mix``. The clock case puts six more buffers ahead of one
+macro's clock pins; the Vt case is a small DEF with half its cells SLVT, a
+scan flop and a clock buffer among them. Each must fail on the checks that it
+names.
+
 Results
 -------
 
@@ -383,3 +618,89 @@ The worst ``clk`` path runs from the read data of FIFO macro 3
 check to ``u_cmp_group_3/lane_q[0]``, in 16 stages. The macro's
 clock-to-output alone takes 240 ps with its 10% derate. Clocks are still
 ideal, so the macros' clock arrivals after the tree will move this path.
+
+The routed layout of run 06 (``runs/06-grid-and-ports.rst``) gave the figures
+below. Timing, drop and power are sign-off's, from its own extraction; the
+clock groups and the Vt mix come from ``make clock-report`` and ``make vt-mix``.
+Figures on paths through the SRAMs, and the drop, rest on the macro's
+typical-only Liberty and are estimates.
+
+.. list-table:: Routed layout, run 06
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Setup WNS, functional mode, SS / FF
+     - +132.3 ps / +309.1 ps (TNS 0)
+   * - Hold WNS, functional mode, FF / SS
+     - +9.2 ps / +27.3 ps
+   * - Setup and hold WNS, shift mode, SS
+     - +410.4 ps / +27.3 ps
+   * - Global route overflow
+     - 0
+   * - Router markers, DRC deck markers beyond a stock block's
+     - 0, 0
+   * - Static drop, VDD / VSS
+     - 1.70% (11.9 mV) / 1.29% (9.0 mV)
+   * - Power of the workload at TT
+     - 176 mW
+   * - Cell area, macros, taps and fill aside
+     - 7,782 um2 (59.5% utilization with taps and macros)
+   * - Signal wire
+     - 325 mm, on M2 to M7
+   * - SLVT cells
+     - 794 of 52,754 (1.5%)
+   * - Hold cells
+     - 258 um2 (3.3% of cell area)
+
+.. list-table:: Clock ``clk`` by sink group, run 06, late arrival from the port
+   :header-rows: 1
+
+   * - Sinks
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Insertion FF (ps)
+     - Skew FF (ps)
+     - Hold cells (um2)
+   * - Free flops of the four completion groups
+     - 301.0 to 304.2
+     - 11.7
+     - 176.6
+     - 7.5
+     - 29.2
+   * - Flops behind the 8 child bank gates
+     - 301.0 to 308.6
+     - 11.1
+     - 181.7
+     - 9.0
+     - 39.6
+   * - Flops behind the 8 parent bank gates
+     - 304.0 to 309.0
+     - 8.8
+     - 181.7
+     - 7.5
+     - 26.6
+   * - Other free flops (APB, intake, crossbars, release, resets)
+     - 297.3 to 303.0
+     - 15.8
+     - 175.8
+     - 9.9
+     - 18.1
+   * - SRAM clock pins (40)
+     - 313.9
+     - 15.4
+     - 176.7
+     - 9.4
+     - 80.8
+   * - All 9,405 ``clk`` sinks
+     - 313.9
+     - 26.8
+     - 181.7
+     - 16.3
+     - 258.2
+
+Group rows give the range of their units' insertion delays and the largest
+skew within one unit. Of the hold cells, 80.8 um2 feed SRAM inputs, 96.2 um2
+scan inputs, 17.6 um2 flop data inputs and 63.7 um2 gates ahead of flops or
+macros. Sign-off measures the tree from the mean arrival of the registers:
+280 ps at SS, 18.5 ps of skew and 29 ps of clock slew at TT.

@@ -58,6 +58,26 @@ proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
+# Move a macro toward its pin side, a site at a time, until its pin column lies a site clear of
+# the core's M5 strap pairs. Under a pair the pins lose the M5 tracks that reach them, and the
+# router leaves spacing faults along the whole edge.
+proc clear_of_straps {left pin_offset step x0} {
+    set pitch $::env(PDN_STRAP_PITCH)
+    set width $::env(PDN_STRAP_WIDTH)
+    set pair [expr {2 * $width + $::env(PDN_STRAP_SPACING)}]
+    set first [expr {$x0 + $::env(PDN_STRAP_OFFSET) - $width / 2}]
+    while {1} {
+        set pin [expr {$left + $pin_offset}]
+        set nearest [expr {$first + round(($pin - $first) / $pitch) * $pitch}]
+        set clear 1
+        foreach strap [list [expr {$nearest - $pitch}] $nearest [expr {$nearest + $pitch}]] {
+            if {$pin + 0.024 + abs($step) > $strap && $pin - abs($step) < $strap + $pair} { set clear 0 }
+        }
+        if {$clear} { return $left }
+        set left [expr {$left + $step}]
+    }
+}
+
 # order each column's macros by bank, north to south
 proc by_index {insts} {
     set keyed {}
@@ -135,6 +155,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         if {$insts ne ""} {
             set left [expr {$side eq "west" ? $x + $pin_halo : $x + $halo}]
             set left [snap $left $site_width]
+            if {$side eq "west"} {
+                set left [clear_of_straps $left 0.0 -$site_width $x0]
+            } else {
+                set left [clear_of_straps $left [expr {$macro_width - 0.024}] $site_width $x0]
+            }
             for {set row 0} {$row < 4} {incr row} {
                 set center [expr {$y1 - ($row + 0.5) * $slice}]
                 set bottom [snap [expr {$center - $macro_height / 2}] 2.16]

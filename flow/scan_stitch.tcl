@@ -119,7 +119,9 @@ foreach entry $chains {
         [[lindex $flops $i] findITerm SI] connect [$previous getNet]
     }
 
-    # The scan output takes the place of the tie that held the port low.
+    # The scan output takes the place of the tie that held the port low. An AND with scan_en
+    # keeps the port low in functional use, as the interface states, instead of showing the
+    # chain's last register (an unreset one stays unknown after reset).
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     set tie [driver_of $tied]
@@ -128,7 +130,15 @@ foreach entry $chains {
     odb::dbNet_destroy $tied
     set tail [[lindex $flops end] findITerm QN]
     if {[$tail getNet] eq "NULL"} { $tail connect [new_net scan_chain_${chain}_out] }
-    $port connect [$tail getNet]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$chain]
+    set pin_box [$port getBBox]
+    $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 1.08]}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect [$tail getNet]
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [new_net scan_chain_${chain}_gated]
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
 
     puts $report [format "%-6d %-5s %6d  %s .. %s" $chain $clock [llength $flops] \
         [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]

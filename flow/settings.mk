@@ -5,6 +5,7 @@ export DESIGN_NAME = rcs
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export SDC_FILE = constraints/rcs_func.sdc
+export SHIFT_SDC_FILE = constraints/rcs_shift.sdc
 export MACRO_NAME = fakeregfile_128x64
 export NUM_CORES = 8
 
@@ -56,7 +57,13 @@ export EAST_CELLS = u_release_arb/rel_*
 # power grid
 export PDN_RAIL_PITCH = 0.54
 export PDN_STRAP_PITCH = 5.4
+export PDN_STRAP_OFFSET = 0.3
+export PDN_STRAP_WIDTH = 0.12
+export PDN_STRAP_SPACING = 0.072
 export PDN_TOP_PITCH = 10.8
+export PDN_STACK_ROWS = 8
+export PDN_TOP_WIDTH = 1.9
+export PDN_SRAM_PITCH = 0.96
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -65,3 +72,41 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS_CORE = 23
 export SCAN_CHAIN_MAX = 500
 export ASYNC_INPUTS = rst_n presetn
+
+# fast corner and SLVT, for the clock tree and every later stage
+export FAST_LIB_FILES = $(subst _SS_,_FF_,$(filter-out %fakeregfile_128x64.lib,$(LIB_FILES))) \
+                        $(LIB_DIR)/fakeregfile_128x64.lib
+export SLVT_SLOW_LIB_FILES = $(subst _LVT_,_SLVT_,$(filter-out %fakeregfile_128x64.lib,$(LIB_FILES)))
+export SLVT_FAST_LIB_FILES = $(subst _LVT_,_SLVT_,$(filter-out %fakeregfile_128x64.lib,$(FAST_LIB_FILES)))
+export SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# SLVT cells that repair must not use, and the delay cells that only hold repair may use
+export LVT_ONLY_CELLS = *DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL HB*_SL
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# clock tree
+export CLOCK_WIRE_LAYER = M5
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_MAX_SKEW = 40
+
+# timing repair after the tree
+export SETUP_MARGIN = 10
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export HOLD_MARGIN = 10
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_TIME_LIMIT = 3600
+export ECO_HOLD_MARGIN = 5
+
+# final layout; each row is filled with fillers of its own threshold voltage
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The platform ships no layout of the register file, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeregfile_.*

@@ -4,8 +4,11 @@ Runs
 Each row is one run of the layout flow. Slacks are at the slow corner (SS,
 0.63 V, 100 C) for setup and, from the clock tree on, at the fast corner for
 hold. Figures before the clock tree use ideal clocks and placement wire
-estimates. SRAM timing rests on the macro's typical-only Liberty and is an
-estimate.
+estimates. Routed figures come from sign-off where it ran, else from the layout
+tool's own extraction. The DRC column counts the router's markers, or the
+deck's markers beyond a stock block's where sign-off ran it. Cell area leaves
+out macros, taps and fill. SRAM timing and the IR drop rest on the macro's
+typical-only Liberty and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +40,57 @@ estimate.
      - not run
      - 7,476 (placed, movable)
      - Conflict depth from the first synthesis
+   * - 02, tree built net by net
+     - clock tree
+     - -237 (placement estimate)
+     - not recorded
+     - -308
+     - not run
+     - not run
+     - not recorded
+     - Run 02: clock tree built net by net
+   * - 03, first route
+     - detailed route
+     - +126.4 (global routes)
+     - 0
+     - +10.0
+     - 0
+     - 1,329 (router)
+     - not recorded
+     - Run 03: router faults at the FIFO macro pins
+   * - 04, macros clear of straps
+     - routed, extracted
+     - +100.7
+     - 0
+     - +8.2 (shift mode -17.1)
+     - 0
+     - 0 (router)
+     - 7,752
+     - Run 04: hold of the scan paths in shift mode
+   * - 05, both modes in repair
+     - sign-off timing
+     - +120.5
+     - 0
+     - +8.8
+     - 0
+     - 0 (router)
+     - not recorded
+     - Run 05: first sign-off of the routed layout
+   * - 05, limits and macro leaves
+     - whole sign-off
+     - +135.4
+     - 0
+     - +9.2
+     - 0
+     - 170 (deck)
+     - 7,788
+     - Run 05: first sign-off of the routed layout
+   * - 06, grid, feed and port buffers
+     - whole sign-off
+     - +132.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,782
+     - Run 06: power grid, supply feed and port buffers

@@ -1,0 +1,64 @@
+# rcs clock tree
+
+source flow/corners.tcl
+load_corners detail_place
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Buffer every output port that logic drives directly. Port buffering passes over outputs that
+# case analysis holds constant in functional use, such as the gated scan outputs.
+foreach port [get_ports -filter "direction == output"] {
+    set net [get_nets -of_objects $port]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {![llength $driver] || [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set box [[$block findBTerm [get_name $port]] getBBox]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_name $net] \
+        -location [list [microns [$box xMin]] [microns [$box yMax]]] -buffer_name port_buffer -net_name port_buffer
+}
+
+# Put the root buffer at mid height in the center strip, from where the tree reaches both macro
+# sides and both ends of the core alike. The clk port lies under the strip at the south edge.
+set child_east 0.0
+foreach inst [instances_matching $::env(CHILD_MACROS)] {
+    set child_east [expr {max($child_east, [microns [[$inst getBBox] xMax]])}]
+}
+set parent_west 1e9
+foreach inst [instances_matching $::env(PARENT_MACROS)] {
+    set parent_west [expr {min($parent_west, [microns [[$inst getBBox] xMin]])}]
+}
+set strip_x [expr {($child_east + $parent_west) / 2}]
+set core [$block getCoreArea]
+set middle_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net clk \
+    -location [list $strip_x $middle_y] -buffer_name clock_root -net_name clock_root]
+set_dont_touch $root
+
+# Give each macro a leaf buffer of its own beside its clock pins, which sit at the north end of
+# the pin edge. The buffer's input is then one sink of the tree, balanced with the flops, and the
+# tree builder is kept off the net behind it.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [plain_name $inst]
+    set pin [[$inst findITerm rclk] getBBox]
+    set step [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.5}]
+    set leaf [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) \
+        -load_pins [get_pins [list $name/rclk $name/wclk]] \
+        -location [list [expr {[microns [$pin xMin]] + $step}] [microns [$pin yMin]]] \
+        -buffer_name macro_clock -net_name macro_clock]
+    set_dont_touch $leaf
+    set_cts_config -skip_nets [get_name [get_nets -of_objects [get_pins [list $name/rclk]]]]
+}
+detailed_placement
+
+# build the tree
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    {*}$::env(CTS_TOOL_ARGS)
+detailed_placement
+
+# report the tree before repair
+estimate_parasitics -placement
+report_clock_latency -clock clk -corner slow > $reports/cts_latency.txt
+report_clock_latency -clock clk -corner fast >> $reports/cts_latency.txt
+
+save_stage cts
