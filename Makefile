@@ -22,7 +22,7 @@ values = $(foreach name,$(1),$(name)=$($(name)))
 
 COMMON_FILES = flow/common.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 COMMON_VARS = DESIGN_NAME LIB_FILES TECH_LEF SC_LEF MACRO_LEF SET_RC_TCL DONT_USE_CELLS LAYOUT_VERSION
-FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE TAP_CELL_NAME TAP_DISTANCE \
+FLOORPLAN_VARS = CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE TAP_CELL_NAME TAP_DISTANCE \
                  MACRO_HALO MACRO_HALO_PINS MIN_BAND_WIDTH IO_PLACER_H IO_PLACER_V PLATFORM_DIR \
                  FIFO_MACROS CHILD_MACROS PARENT_MACROS PORT_CELLS CROSSBAR_CELLS CHILD_CELLS \
                  CENTER_CELLS PARENT_CELLS EAST_CELLS PDN_STRAP_PITCH PDN_STRAP_OFFSET PDN_STRAP_WIDTH \
@@ -179,8 +179,8 @@ vt-mix: $(FLOW_DIR)/final.odb
 report-cases: $(FLOW_DIR)/final.odb
 	tests/report_cases
 
-# sign-off's source checks: lock, design.json, the bench and its mutants
-BENCH_CHECKS ?= lock,design,bench,mutants
+# sign-off's source checks: lock, design.json, the bench, its coverage and its mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_SOURCE_DIR ?= $(BUILD)/signoff/source
 signoff-source:
 	signoff run signoff/rcs.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_SOURCE_DIR)

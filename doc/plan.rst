@@ -490,3 +490,15 @@ VDD and VSS, with 3 mW in each macro (60 mW) on top of the logic's power from
 the workload run. The block is fed at its M9 straps from feed points at a bump
 pitch that a chip integrator would use. The chip's own grid above the block
 adds its drop to this one, so the 2.5% is this block's share.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``CONFLICT_DEPTH`` 8, after the first routed sign-off
+run (run 06) called for no RTL change and the bench reached 99.4% of the RTL's
+lines and 99.3% of its branches. The outline is fixed from the area measured at
+that point: 6,517 um2 of cells, 5,618 um2 of macros and 208 um2 of taps at 54%
+utilization give a core of 118.692 by 192.780 um, 1.6 times as tall as wide,
+which the layout settings now hold. A later RTL change needs a reason from a
+report, a review or a failing test, and goes through the same review as the
+plan.

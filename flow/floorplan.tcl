@@ -94,11 +94,18 @@ if {[llength $fifo] != 4 || [llength $child] != 8 || [llength $parent] != 8} {
     error "macros found: [llength $fifo] FIFO, [llength $child] child, [llength $parent] parent"
 }
 
+# Since RTL freeze the outline is fixed by CORE_WIDTH and CORE_HEIGHT, which the area gave then.
+set frozen [expr {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""}]
 for {set pass 1} {$pass <= 2} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $util}]
-    set core_width [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-    set core_width [snap $core_width $site_width]
-    set core_height [snap [expr {$core_area / $core_width}] $row_pair]
+    if {$frozen} {
+        set core_width $::env(CORE_WIDTH)
+        set core_height $::env(CORE_HEIGHT)
+    } else {
+        set core_area [expr {($cell_area + $macro_area + $tap_area) / $util}]
+        set core_width [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+        set core_width [snap $core_width $site_width]
+        set core_height [snap [expr {$core_area / $core_width}] $row_pair]
+    }
     set x0 $margin
     set y0 $margin
     set x1 [expr {$x0 + $core_width}]

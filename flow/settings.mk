@@ -30,6 +30,11 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFAS
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
+
+# The outline fixed at RTL freeze: 6,517 um2 of cells, 5,618 um2 of macros and 208 um2 of taps
+# at 54% utilization, 1.6 times as tall as wide.
+export CORE_WIDTH = 118.692
+export CORE_HEIGHT = 192.780
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25

@@ -33,7 +33,7 @@ in that run.
 | Completion to release, uncontended | at most 14 cycles | 11 | bench `latency`, RTL |
 | Router and deck violations | none | 0 | sign-off, run 06 |
 
-Run 06 is the layout of commit f17f159. SRAM timing and IR figures rest on the
+The RTL is frozen, with the outline fixed at 118.692 by 192.780 um of core (see the plan, section RTL freeze). Run 06 is the layout of commit f17f159. SRAM timing and IR figures rest on the
 macro's abstract, typical-only model and are estimates. The design is flat, so
 flat timing across a hierarchy does not arise.
 
@@ -45,8 +45,8 @@ the synthesis, layout, simulation and equivalence tools that
 the ASAP7 platform under `$FLOW_HOME`. Make `build/` a link to a folder outside
 the checkout before the first run.
 
-The test command is `make test`. It runs sign-off's lock, design, bench and
-mutant checks, the flow through placement with the floorplan and scan check,
+The test command is `make test`. It runs sign-off's lock, design, bench,
+coverage and mutant checks, the flow through placement with the floorplan and scan check,
 equivalence of the placed netlist with the RTL, and sign-off's early checks on
 the placed layout.
 
