@@ -97,7 +97,7 @@ package rcs_model_pkg;
     return {parent, count, queue, head, bitmap1, bitmap0};
   endfunction
 
-  // Small xorshift generator, so that a seed gives the same run in every simulator.
+  // Draw from a local xorshift so that a seed repeats in every simulator.
   class rcs_random;
     bit [31:0] state;
 
@@ -127,7 +127,7 @@ package rcs_model_pkg;
       return below(100) < percent;
     endfunction
 
-    // nonzero bitmap, each port with the given percentage
+    // draw a nonzero bitmap
     function bit [15:0] bitmap(int percent);
       bit [15:0] value;
       for (int port = 0; port < PORTS; port++)
@@ -206,7 +206,7 @@ package rcs_model_pkg;
       reset();
     endfunction
 
-    // Forget every child and parent, as a core reset does.
+    // forget every entry
     function void reset();
       for (int h = 0; h < HANDLES; h++) begin
         child_live[h] = 0;
@@ -249,7 +249,7 @@ package rcs_model_pkg;
       err_total[kind]++;
     endfunction
 
-    // Take a request at its handshake. The parent exists from here on.
+    // take a request at its handshake
     function void request(longint now, bit [63:0] data);
       bit [10:0] parent = data[63:53];
       bit [5:0]  count = data[52:47];
@@ -268,7 +268,7 @@ package rcs_model_pkg;
       request_data.push_back(data);
     endfunction
 
-    // Check rep_handles at an edge and create the children that it returns.
+    // check rep_handles and create children
     function string handles(longint now, bit [23:0] word);
       string     message = "";
       bit [63:0] data;
@@ -336,7 +336,7 @@ package rcs_model_pkg;
       return message;
     endfunction
 
-    // Apply one token that the block sampled. A token sent without a credit is an overrun.
+    // apply one sampled token
     function void token(longint now, int port, bit [31:0] word, bit credited);
       bit [10:0] handle = word[10:0];
       if (!credited) begin
@@ -395,7 +395,7 @@ package rcs_model_pkg;
       releases_due++;
     endfunction
 
-    // Check a release handed over to the buffer manager.
+    // check a handed-over release
     function string release_taken(longint now, bit [27:0] word);
       bit [10:0] parent = word[25:15];
       total_releases++;
@@ -416,7 +416,7 @@ package rcs_model_pkg;
       return "";
     endfunction
 
-    // credits
+    // count credits
     function string credit_returned(int port);
       credits_held[port]++;
       if (credits_held[port] > CREDITS)
@@ -428,7 +428,7 @@ package rcs_model_pkg;
       credits_held[port]--;
     endfunction
 
-    // Predict a register read. Counters and FREE_COUNT are exact only while the block is quiet.
+    // Predict a register read. Counters and FREE_COUNT hold exactly only while the block is quiet.
     function void predict_read(bit [11:0] address, output bit [31:0] value, output bit refused,
                                output bit checked);
       bit [11:0] word = {address[11:2], 2'b00};
@@ -457,7 +457,7 @@ package rcs_model_pkg;
       endcase
     endfunction
 
-    // Effect of a read that was served.
+    // apply a served read
     function void read_served(bit [11:0] address, bit [31:0] value);
       bit [11:0] word = {address[11:2], 2'b00};
       if (word == REG_ERR_COUNT) err_count = 0;
@@ -469,7 +469,7 @@ package rcs_model_pkg;
       return !(word == REG_INJECT || word == REG_ERR_FLAGS);
     endfunction
 
-    // Effect of a write that was served.
+    // apply a served write
     function void write_served(bit [11:0] address, bit [31:0] data);
       bit [11:0] word = {address[11:2], 2'b00};
       if (word == REG_INJECT) begin

@@ -98,7 +98,6 @@ module rcs_tb;
   realtime     reset_enter_time;
   longint      reset_exit_edge;
   longint      sweep_end_edge;
-  longint      resets_seen;
 
   // egress ports
   typedef struct {
@@ -125,7 +124,6 @@ module rcs_tb;
   longint      tokens_accepted;
   longint      window_tokens;
   bit          window_open;
-  longint      last_token_edge [PORTS];
 
   // ingress
   typedef struct {
@@ -165,7 +163,6 @@ module rcs_tb;
   longint      reuse_release_edge [HANDLES];
   longint      handshakes;
   longint      last_handshake_edge;
-  longint      handles_valid;
   bit          ready_watch;
   longint      ready_low_seen;
   bit          quiet_ignores_request;
@@ -185,8 +182,6 @@ module rcs_tb;
   bit          release_stalled;
   bit [27:0]   stalled_data;
   longint      releases_taken;
-  longint      last_release_edge;
-  longint      latency_max;
   longint      valid_since;
   longint      valid_latency;
 
@@ -204,6 +199,10 @@ module rcs_tb;
   // credit restart after a core reset
   int          restart_pulses [PORTS];
   longint      restart_edge [PORTS];
+
+  // Tokens that may still wait in each group's FIFOs. A group's lane takes at most one token
+  // per cycle, so the block cannot be quiet before this estimate has drained.
+  int          group_backlog [PORTS / 4];
 
   // activity
   longint      last_activity;
@@ -230,8 +229,7 @@ module rcs_tb;
   bit [11:0]   drive_paddr;
   bit [31:0]   drive_pwdata;
 
-  // ---------------------------------------------------------------------------
-  // reporting
+  // report failures
 
   function automatic void fail(string text);
     failures++;
@@ -267,8 +265,7 @@ module rcs_tb;
     return total;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // clocks, options and watchdog
+  // read options and drive the clocks
 
   initial begin
     test_name = "smoke";
@@ -305,13 +302,21 @@ module rcs_tb;
   end
 
   initial begin
-    watchdog_ns = 200_000.0;
+    watchdog_ns = 60_000.0;
     #1;
     case (test_name)
-      "workload": watchdog_ns = 120_000.0;
-      "backpressure": watchdog_ns = 120_000.0;
-      "errors": watchdog_ns = 80_000.0;
-      "core_reset": watchdog_ns = 120_000.0;
+      "smoke": watchdog_ns = 10_000.0;
+      "latency": watchdog_ns = 10_000.0;
+      "hazard": watchdog_ns = 20_000.0;
+      "ready_stream": watchdog_ns = 15_000.0;
+      "workload": watchdog_ns = 40_000.0;
+      "hammer": watchdog_ns = 40_000.0;
+      "apb_reset": watchdog_ns = 40_000.0;
+      "errors": watchdog_ns = 50_000.0;
+      "backpressure": watchdog_ns = 60_000.0;
+      "registers": watchdog_ns = 60_000.0;
+      "freelist": watchdog_ns = 90_000.0;
+      "core_reset": watchdog_ns = 200_000.0;
       default: watchdog_ns = 60_000.0;
     endcase
     while ($realtime < watchdog_ns) #1000;
@@ -320,8 +325,7 @@ module rcs_tb;
     end_run();
   end
 
-  // ---------------------------------------------------------------------------
-  // core clock: sample at the rising edge, drive at the falling edge
+  // sample at the rising clk edge, drive at the falling one
 
   always @(posedge clk) begin
     core_edge();
@@ -356,7 +360,6 @@ module rcs_tb;
       if (reset_low_edges == 1) begin
         core_down = 1;
         reset_entered = 0;
-        resets_seen++;
         neighbours_reset();
       end
       if (reset_low_edges == 2) begin
@@ -377,7 +380,7 @@ module rcs_tb;
     end
     hold_low = core_down && reset_entered && !(rst_n !== 1'b1 && reset_low_edges == 2);
 
-    // outputs stay low from the edge after the core enters reset until the sweep has ended
+    // check outputs low in reset and sweep
     if (hold_low) begin
       if (cmp_credit !== 16'h0 || rep_ready !== 1'b0 || rel_valid !== 1'b0)
         fail($sformatf("transfer offered in reset or sweep: cmp_credit %h rep_ready %b rel_valid %b",
@@ -399,7 +402,7 @@ module rcs_tb;
       release_s = rel_valid;
       release_data_s = rel_data;
 
-      // credits returned at this edge
+      // count returned credits
       for (int port = 0; port < PORTS; port++) begin
         if (!credit_s[port]) continue;
         message = model.credit_returned(port);
@@ -415,7 +418,7 @@ module rcs_tb;
         last_credit_edge = edge_count;
       end
 
-      // handles of the handshake two edges back
+      // check the handles of edge k-2
       message = model.handles(edge_count, handles_s);
       if (message != "") fail({"rep_handles:", message});
       if (handshake_edge_q.size() != 0 && handshake_edge_q[0] == edge_count - 2) begin
@@ -424,14 +427,13 @@ module rcs_tb;
         complete = handshake_complete_q.pop_front();
         for (int i = 0; i < model.new_handle.size(); i++) begin
           bit [10:0] handle = model.new_handle[i];
-          handles_valid++;
           children_of[model.new_parent[i]].push_back(handle);
           if (complete) owe_child(handle, model.new_bitmap[i]);
           else held_q.push_back(handle);
         end
       end
 
-      // request handshake
+      // take the request handshake
       if (drive_rep_valid && ready_s) begin
         model.request(edge_count, drive_rep_data);
         if (drive_rep_data[52:47] != 0) begin
@@ -447,19 +449,21 @@ module rcs_tb;
       end
       if (ready_watch && !ready_s) ready_low_seen++;
 
-      // tokens sampled at this edge
+      // apply sampled tokens
+      foreach (group_backlog[group])
+        if (group_backlog[group] > 0) group_backlog[group]--;
       for (int port = 0; port < PORTS; port++) begin
         if (!drive_valid[port]) continue;
         model.token(edge_count, port, drive_token[32*port +: 32], drive_credited[port]);
         if (drive_credited[port]) begin
           tokens_accepted++;
+          group_backlog[port / 4]++;
           if (window_open) window_tokens++;
         end
-        last_token_edge[port] = edge_count;
         last_activity = edge_count;
       end
 
-      // release handed over
+      // check the release
       if (release_s && release_stalled && release_data_s != stalled_data)
         fail($sformatf("rel_data changed from %h to %h while stalled", stalled_data, release_data_s));
       if (release_stalled && !release_s)
@@ -472,8 +476,6 @@ module rcs_tb;
         if (message != "") fail(message);
         else begin
           releases_taken++;
-          last_release_edge = edge_count;
-          if (model.last_latency > latency_max) latency_max = model.last_latency;
           if (parent_used[parent]) begin
             parent_used[parent] = 0;
             parents_used--;
@@ -508,7 +510,7 @@ module rcs_tb;
     plan_release();
   endfunction
 
-  // Forget everything that a core reset forgets, as the neighbours must.
+  // forget what a core reset forgets
   function automatic void neighbours_reset();
     stale_child.delete();
     stale_port.delete();
@@ -538,6 +540,7 @@ module rcs_tb;
     presenting = 0;
     open_left = 0;
     release_stalled = 0;
+    foreach (group_backlog[group]) group_backlog[group] = 0;
     for (int h = 0; h < HANDLES; h++) begin
       parent_used[h] = 0;
       reuse_armed[h] = 0;
@@ -629,8 +632,7 @@ module rcs_tb;
     endcase
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // ingress helpers
+  // build requests
 
   function automatic int pick_parent(int bank);
     int handle;
@@ -657,7 +659,7 @@ module rcs_tb;
     return -1;
   endfunction
 
-  // Pick two free parents that share a table word.
+  // pick two parents sharing a word
   function automatic int pick_parent_pair();
     for (int tries = 0; tries < 4096; tries++) begin
       int handle = rng.below(HANDLES) & ~8;
@@ -706,7 +708,7 @@ module rcs_tb;
     return 1;
   endfunction
 
-  // Queue the requests of one parent with the given child bitmaps.
+  // queue the requests of one parent
   function automatic void queue_parent(int parent, bit [15:0] bitmaps [$], bit complete, int pairs);
     bit [11:0] head = rng.next();
     bit [2:0]  queue = rng.next();
@@ -755,7 +757,7 @@ module rcs_tb;
     directed_q[port].push_back(entry);
   endfunction
 
-  // Hand the held children of the chosen banks to the egress ports.
+  // hand held children to the ports
   function automatic int release_held(bit [7:0] banks, int limit);
     bit [10:0] keep [$];
     int        moved = 0;
@@ -770,8 +772,7 @@ module rcs_tb;
     return moved;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // waiting
+  // wait for the block
 
   task automatic wait_edges(int count);
     repeat (count) @(cycle_done);
@@ -784,6 +785,7 @@ module rcs_tb;
     if (model.releases_due != 0 || release_stalled || rel_valid === 1'b1) return 0;
     for (int port = 0; port < PORTS; port++)
       if (owed_q[port].size() != 0 || directed_q[port].size() != 0) return 0;
+    foreach (group_backlog[group]) if (group_backlog[group] != 0) return 0;
     return edge_count - last_activity >= QUIET_EDGES;
   endfunction
 
@@ -856,8 +858,7 @@ module rcs_tb;
                  model.credits_held[port], owed_q[port].size());
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // APB master: sample at the rising pclk edge, drive at the falling one
+  // sample APB at the rising pclk edge, drive at the falling one
 
   always @(posedge pclk) apb_sample();
 
@@ -953,7 +954,7 @@ module rcs_tb;
     else if (!refused) model.read_served(address, value);
   endtask
 
-  // Read a register and compare it with the model, which is exact while the block is quiet.
+  // compare a quiet read with the model
   task automatic check_register(input bit [11:0] address);
     bit [31:0] value;
     bit [31:0] expected;
@@ -1059,18 +1060,17 @@ module rcs_tb;
         fail($sformatf("port %0d holds %0d credits when quiet", port, model.credits_held[port]));
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // resets
+  // pulse the resets
 
-  // Wait until the time is at least a margin away from every clk edge.
+  // step away from clk edges
   task automatic off_clock_edge();
     realtime since = $realtime - edge_time;
     if (since < 0.08) #(0.12);
     else if (period_ns - since < 0.08) #(0.2);
   endtask
 
-  // Pulse rst_n for a number of clk periods. The tokens, when asked for, are sampled in the
-  // first cycle after rst_n rises, while the core is still in reset.
+  // Pulse rst_n for whole clk periods. Tokens asked for are sampled in the first cycle after
+  // rst_n rises, while the core is still in reset, and must be ignored.
   task automatic pulse_core_reset(int cycles, real phase, bit tokens_after);
     @(cycle_done);
     #(phase * period_ns);
@@ -1113,7 +1113,6 @@ module rcs_tb;
     reset_high_edges = 0;
     core_down = 1;
     reset_entered = 0;
-    resets_seen = 0;
     tokens_enabled = 1;
     token_gap_percent = 0;
     reserved_percent = 0;
@@ -1144,7 +1143,6 @@ module rcs_tb;
     parents_used = 0;
     hold_request_in_reset = 0;
     handshakes = 0;
-    handles_valid = 0;
     ready_watch = 0;
     ready_low_seen = 0;
     release_mode = READY_ALWAYS;
@@ -1154,7 +1152,6 @@ module rcs_tb;
     drive_rel_ready = 1;
     release_stalled = 0;
     releases_taken = 0;
-    latency_max = 0;
     last_activity = 0;
     zero_credit_edges = 0;
     zero_credit_best = 0;
@@ -1202,7 +1199,7 @@ module rcs_tb;
     end_run();
   end
 
-  // Drain the block and compare every register that the model predicts.
+  // drain and compare every register
   task automatic finish_checks();
     requests_enabled = 0;
     release_mode = READY_ALWAYS;
@@ -1213,8 +1210,7 @@ module rcs_tb;
       $display("%s: %0d children left live by design of the run", test_name, model.children_live);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // smoke
+  // run smoke
 
   task automatic test_smoke();
     $display("smoke: ID and STATUS");
@@ -1234,8 +1230,7 @@ module rcs_tb;
     $display("smoke: %0d releases checked", releases_taken);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // workload
+  // run the workload
 
   task automatic test_workload();
     longint warm_children = 3072;
@@ -1289,8 +1284,7 @@ module rcs_tb;
     check_free_counts();
   endtask
 
-  // ---------------------------------------------------------------------------
-  // latency
+  // measure release latency
 
   task automatic test_latency();
     int ports [8] = '{0, 5, 10, 15, 3, 12, 6, 9};
@@ -1304,7 +1298,7 @@ module rcs_tb;
       wait_children(parent, 1);
       wait_quiet();
 
-      // the last two trials hold rel_ready low, and the release must show all the same
+      // hold rel_ready low in the last two trials
       if (trial >= 6) release_mode = READY_HELD_LOW;
       at = edge_count + 3;
       send_token(ports[trial], children_of[parent][0], at);
@@ -1324,10 +1318,9 @@ module rcs_tb;
     if (directed_late != 0) fail("a latency token left later than planned");
   endtask
 
-  // ---------------------------------------------------------------------------
-  // hazard
+  // provoke hazards
 
-  // Two-port child: tokens at distance apart.
+  // send two tokens to one child
   task automatic hazard_child_pair(int first_port, int second_port, int distance);
     bit [15:0] bitmaps [$];
     int        parent = pick_parent(-1);
@@ -1342,7 +1335,7 @@ module rcs_tb;
     wait_released(parent);
   endtask
 
-  // Two children of one parent completing at distance apart.
+  // complete two children of one parent
   task automatic hazard_decrements(int first_port, int second_port, int distance);
     bit [15:0] bitmaps [$];
     int        parent = pick_parent(-1);
@@ -1509,10 +1502,9 @@ module rcs_tb;
     check_errors();
   endtask
 
-  // ---------------------------------------------------------------------------
-  // hammer
+  // hammer the banks
 
-  // Queue one parent of single-port children, ports taken in turn.
+  // queue one parent of single-port children
   function automatic int hammer_parent(int bank, int count, int first_port);
     bit [15:0] bitmaps [$];
     int        parent = pick_parent(bank);
@@ -1521,7 +1513,7 @@ module rcs_tb;
     return parent;
   endfunction
 
-  // Send the tokens of the given parents, each port as fast as it can from one edge on.
+  // send every token of the given parents
   task automatic hammer_burst(int parents [$]);
     longint at = edge_count + 4;
     int     sent [PORTS];
@@ -1622,8 +1614,7 @@ module rcs_tb;
     check_errors();
   endtask
 
-  // ---------------------------------------------------------------------------
-  // backpressure
+  // hold rel_ready low
 
   task automatic test_backpressure();
     longint start;
@@ -1664,10 +1655,9 @@ module rcs_tb;
     check_errors();
   endtask
 
-  // ---------------------------------------------------------------------------
-  // freelist
+  // cycle the free lists
 
-  // Create held two-child requests until the block stops taking them.
+  // fill the banks with held children
   task automatic freelist_fill();
     longint start = edge_count;
     while (1) begin
@@ -1761,8 +1751,7 @@ module rcs_tb;
       if (model.bank_live[bank] != 0) fail("children left live at the end");
   endtask
 
-  // ---------------------------------------------------------------------------
-  // ready_stream
+  // stream requests
 
   task automatic test_ready_stream();
     longint first;
@@ -1801,10 +1790,9 @@ module rcs_tb;
     wait_quiet();
   endtask
 
-  // ---------------------------------------------------------------------------
-  // core_reset
+  // pulse the core reset
 
-  // Find the first clk edge after a time, as an edge number.
+  // find the first clk edge after a time
   function automatic longint edge_after(realtime at);
     for (longint e = edge_count - EDGE_RING + 2; e <= edge_count; e++) begin
       if (e < 1) continue;
@@ -1813,35 +1801,77 @@ module rcs_tb;
     return edge_count + 1;
   endfunction
 
-  // After a core reset every entry is invalid. Send tokens to children that were live before it
-  // and children to parents that were, and expect errors 2 and 5 with no release.
-  task automatic probe_stale_entries();
+  // After a core reset every entry is invalid. Send tokens to children and children to parents
+  // that were live before it, or to every handle, and expect only errors 2 and 5.
+  task automatic probe_stale_entries(bit every_child, bit every_parent);
     int        tokens = 0;
     int        orphans = 0;
     longint    at;
     request_t  orphan;
+    bit [10:0] probed [$];
     wait_quiet();
     at = edge_count + 4;
-    foreach (stale_child[i]) begin
-      if (model.child_live[stale_child[i]]) continue;
-      send_token(stale_port[i], stale_child[i], at + i);
-      tokens++;
+    if (every_child) begin
+      for (int h = 0; h < HANDLES; h++) begin
+        if (model.child_live[h]) continue;
+        send_token(h % PORTS, h, at + h / PORTS);
+        tokens++;
+      end
+    end else begin
+      foreach (stale_child[i]) begin
+        if (model.child_live[stale_child[i]]) continue;
+        send_token(stale_port[i], stale_child[i], at + i);
+        tokens++;
+      end
     end
     wait_quiet();
+    check_errors();
+    if (every_parent) begin
+      stale_parent.delete();
+      for (int h = 0; h < HANDLES; h++) stale_parent.push_back(h);
+    end
     foreach (stale_parent[i]) begin
       bit [10:0] parent = stale_parent[i];
       if (parent_used[parent] || model.parent_live[parent]) continue;
       parent_used[parent] = 1;
       parents_used++;
+      probed.push_back(parent);
       orphan.data = request_word(parent, 6'd0, 3'd0, 12'h0, 16'h0, 16'h1 << (i % PORTS));
       orphan.complete = 1;
       request_q.push_back(orphan);
       orphans++;
     end
     wait_quiet();
+    check_errors();
+
+    // hand the probed parents back, since the block never created them
+    foreach (probed[i]) begin
+      parent_used[probed[i]] = 0;
+      parents_used--;
+    end
     $display("core_reset: %0d tokens to old children and %0d children of old parents after the reset",
              tokens, orphans);
-    check_errors();
+  endtask
+
+  // Reset the core while one request per cycle creates a parent in the given bank, so that
+  // the bank's create queue is busy at the reset edge.
+  task automatic core_reset_during_creates(int bank);
+    single_port = 1;
+    count_min = 1;
+    count_max = 1;
+    zero_first_percent = 0;
+    parent_bank = bank;
+    request_gap_percent = 0;
+    token_gap_percent = 0;
+    fabric_delay_max = 0;
+    release_mode = READY_ALWAYS;
+    requests_enabled = 1;
+    wait_edges(rng.range(60, 90));
+    pulse_core_reset(2 + bank % 3, 0.2 + 0.07 * bank, 0);
+    requests_enabled = 0;
+    parent_bank = -1;
+    wait_running();
+    probe_stale_entries(1, 0);
   endtask
 
   task automatic core_reset_mid_traffic(int cycles, real phase, bit full_rate);
@@ -1876,7 +1906,7 @@ module rcs_tb;
     pulse_core_reset(cycles, phase, 1);
     hold_request_in_reset = 0;
 
-    // access in the first pclk cycle after the core reset ends
+    // access right after the reset ends
     while (reset_high_edges < 2) @(cycle_done);
     apb_access(0, REG_STATUS, 0, value, refused, dropped);
     if (!refused) fail($sformatf("STATUS read during the sweep served with 0x%08h", value));
@@ -1901,9 +1931,10 @@ module rcs_tb;
     wait_quiet();
     check_credits_home();
     check_all_registers();
-    probe_stale_entries();
+    probe_stale_entries(1, cycles == 3);
 
-    // with no backpressure rep_ready stays high, so nothing may have leaked over the reset
+    // Stream requests for 400 edges. Without backpressure rep_ready stays high, so any
+    // resource lost over the reset shows here.
     $display("core_reset: one request per cycle for 400 edges");
     single_port = 1;
     count_min = 2;
@@ -1934,7 +1965,7 @@ module rcs_tb;
     check_all_registers();
   endtask
 
-  // One APB access with a core reset at a chosen offset from its setup edge.
+  // cross one APB access with a core reset
   task automatic core_reset_across_access(bit write, int cycles, real offset_ns, int trial);
     bit [31:0] value;
     bit        refused;
@@ -1946,7 +1977,7 @@ module rcs_tb;
     bit        must_serve;
     int        count = 1 + trial % 7;
 
-    // known ERR_COUNT before the access
+    // set a known ERR_COUNT
     for (int i = 0; i < count; i++) queue_empty_request();
     wait_quiet();
     repeat (6) @(posedge pclk);
@@ -2018,6 +2049,12 @@ module rcs_tb;
     core_reset_mid_traffic(2, 0.45, 1);
     core_reset_mid_traffic(7, 0.6, 1);
 
+    $display("core_reset: resets while each parent bank takes creates");
+    for (int bank = 0; bank < BANKS; bank++) core_reset_during_creates(bank);
+    single_port = 0;
+    count_max = 8;
+    zero_first_percent = 5;
+
     $display("core_reset: resets of 2 to 40 cycles across an APB write and an ERR_COUNT read");
     requests_enabled = 0;
     release_mode = READY_ALWAYS;
@@ -2040,8 +2077,7 @@ module rcs_tb;
       fail("refusals and answers do not split at one point of the access");
   endtask
 
-  // ---------------------------------------------------------------------------
-  // apb_reset
+  // pulse the APB reset
 
   task automatic apb_reset_during(bit write, bit [11:0] address, int wait_pclk, int low_pclk,
                                   real offset_ns);
@@ -2100,7 +2136,7 @@ module rcs_tb;
                        trial < 6 ? trial % 4 : 5 + trial % 3, 1 + trial % 5, 0.5 + 1.1 * trial);
       wait_edges(rng.range(50, 200));
     end
-    // A write dropped by presetn either took effect whole or not at all.
+    // Drop INJECT writes by presetn. The core made such a write whole or not at all.
     $display("apb_reset: INJECT writes dropped right after their setup edge");
     requests_enabled = 0;
     release_mode = READY_ALWAYS;
@@ -2143,8 +2179,7 @@ module rcs_tb;
     check_all_registers();
   endtask
 
-  // ---------------------------------------------------------------------------
-  // registers
+  // access the registers
 
   task automatic test_registers();
     bit [11:0] unmapped [10] = '{12'h024, 12'h028, 12'h030, 12'h03C, 12'h060, 12'h07C, 12'h080,
@@ -2238,14 +2273,14 @@ module rcs_tb;
     error_stream();
 
     $display("registers: child parity injection");
-    inject_child_parity();
+    inject_child_parity(1);
     $display("registers: parent parity injection");
-    inject_parent_parity();
+    inject_parent_parity(-1, 1);
     check_all_registers();
   endtask
 
-  // Send one empty request per cycle and read ERR_COUNT and clear ERR_FLAGS meanwhile. Every
-  // error must be counted by exactly one read, and the flag must stay set after the clear.
+  // Send one empty request per cycle while ERR_COUNT is read and ERR_FLAGS cleared. Each
+  // error must be counted by one read, and the flag must stay set after the clear.
   task automatic error_stream();
     bit [31:0] value;
     bit        refused;
@@ -2272,42 +2307,47 @@ module rcs_tb;
     write_register(REG_ERR_FLAGS, 32'h1FF);
   endtask
 
-  // Write INJECT[0]; the next child is written with bad parity and its parent is never released.
-  task automatic inject_child_parity();
+  // inject bad child parity
+  task automatic inject_child_parity(bit thorough);
     bit [15:0] bitmaps [$];
     int        parent;
+    int        earlier = model.err_total[ERR_CHILD_PARITY];
     write_register(REG_INJECT, 32'h1);
-    check_register(REG_INJECT);
+    if (thorough) check_register(REG_INJECT);
     parent = pick_parent(-1);
     bitmaps.push_back(16'h0840);
     queue_parent(parent, bitmaps, 1, 0);
     wait_quiet();
-    check_register(REG_INJECT);
-    if (model.err_total[ERR_CHILD_PARITY] == 0) fail("no child parity error modelled");
+    if (model.err_total[ERR_CHILD_PARITY] != earlier + 2) fail("child parity errors not modelled");
     if (!model.parent_live[parent]) fail("parent with a bad child was released");
-    check_errors();
-    check_free_counts();
+    if (thorough) begin
+      check_register(REG_INJECT);
+      check_errors();
+      check_free_counts();
+    end
   endtask
 
-  // Write INJECT[1]; the next parent is written with bad parity and never released.
-  task automatic inject_parent_parity();
+  // inject bad parent parity
+  task automatic inject_parent_parity(int bank, bit thorough);
     bit [15:0] bitmaps [$];
     int        parent;
+    int        earlier = model.err_total[ERR_PARENT_PARITY];
     write_register(REG_INJECT, 32'h2);
-    parent = pick_parent(-1);
+    parent = pick_parent(bank);
     bitmaps.push_back(16'h0003);
     bitmaps.push_back(16'h0100);
     queue_parent(parent, bitmaps, 1, 100);
     wait_quiet();
-    check_register(REG_INJECT);
-    if (model.err_total[ERR_PARENT_PARITY] != 2) fail("parent parity errors not modelled");
-    check_errors();
+    if (model.err_total[ERR_PARENT_PARITY] != earlier + 2) fail("parent parity errors not modelled");
+    if (thorough) begin
+      check_register(REG_INJECT);
+      check_errors();
+    end
   endtask
 
-  // ---------------------------------------------------------------------------
-  // errors
+  // provoke errors
 
-  // Fill the block with completions while rel_ready is low, until no port gets a credit back.
+  // stall the block with rel_ready low
   task automatic errors_stall();
     longint start;
     longint quiet_credit;
@@ -2447,8 +2487,20 @@ module rcs_tb;
     wait_quiet();
     check_errors();
 
-    $display("errors: child parity");
-    inject_child_parity();
+    $display("errors: child parity in every child bank");
+    for (int tries = 0; tries < 40; tries++) begin
+      bit [7:0] banks = 0;
+      for (int h = 0; h < HANDLES; h++) if (model.child_bad[h]) banks[h % BANKS] = 1;
+      if (banks == 8'hFF) break;
+      inject_child_parity(tries == 0);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit found = 0;
+      for (int h = bank; h < HANDLES; h += BANKS) if (model.child_bad[h]) found = 1;
+      if (!found) warn($sformatf("no child with bad parity landed in bank %0d", bank));
+    end
+    check_errors();
+    check_free_counts();
 
     $display("errors: parent not valid");
     parent = pick_parent(-1);
@@ -2458,8 +2510,9 @@ module rcs_tb;
     wait_quiet();
     check_errors();
 
-    $display("errors: parent parity");
-    inject_parent_parity();
+    $display("errors: parent parity in every parent bank");
+    for (int bank = 0; bank < BANKS; bank++) inject_parent_parity(bank, bank == 0);
+    check_errors();
 
     $display("errors: empty requests");
     for (int i = 0; i < 3; i++) queue_empty_request();
