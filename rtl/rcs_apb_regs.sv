@@ -402,9 +402,9 @@ module rcs_apb_regs (
 
   // Assertions
 
-  a_ack_falls : assert property (@(posedge clk) disable iff (reset)
+  a_ack_falls : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (c_ack && !req_c) |=> !c_ack);
-  a_one_take : assert property (@(posedge clk) disable iff (reset)
+  a_one_take : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     take |-> !c_ack);
 
 endmodule

@@ -118,18 +118,18 @@ module rcs_chain_xbar (
       assign dec_error[2*p + s] = |(sel & done_error);
 
       // One child bank a slot, and the one that the push counts.
-      a_one_slot : assert property (@(posedge clk) disable iff (reset)
+      a_one_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         $onehot0(sel) && (dec_push[2*p + s] == (sel != 8'd0)));
     end
 
     // Slot 1 only beside slot 0, and never beyond the parent bank's room.
-    a_slot_order : assert property (@(posedge clk) disable iff (reset)
+    a_slot_order : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       dec_push[2*p + 1] |-> dec_push[2*p]);
-    a_slot_room : assert property (@(posedge clk) disable iff (reset)
+    a_slot_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       $countones(dec_push[2*p +: 2]) <= int'(parent_room[4*p +: 4]));
   end
 
-  a_grants : assert property (@(posedge clk) disable iff (reset)
+  a_grants : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $countones(done_grant) == $countones(dec_push));
 
 endmodule

@@ -339,19 +339,19 @@ module rcs_cmp_group #(
   // Assertions
 
   for (genvar q = 0; q < 4; q++) begin : g_check
-    a_credit_sum : assert property (@(posedge clk) disable iff (reset)
+    a_credit_sum : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       ({1'b0, st_cnt[q]} + {1'b0, held[q]} + {1'b0, owed[q]} + {3'b000, credit_q[q]}) == 4'd4);
-    a_fifo_count : assert property (@(posedge clk) disable iff (reset)
+    a_fifo_count : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       (fcnt[q] <= 7'd64) && (fcnt[q][5:0] == 6'(wptr[q] - rptr[q])));
   end
 
-  a_read_room : assert property (@(posedge clk) disable iff (reset)
+  a_read_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     r_room == (((lane_cnt + rd_inflight) <= 3'd2) && (err_pend == 2'd0)));
-  a_lane_bound : assert property (@(posedge clk) disable iff (reset)
+  a_lane_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     lane_cnt_next <= 3'd4);
-  a_err_bound : assert property (@(posedge clk) disable iff (reset)
+  a_err_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     err_total <= 3'd3);
-  a_grant_valid : assert property (@(posedge clk) disable iff (reset)
+  a_grant_valid : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     lane_grant |-> lane_valid_q);
 
 endmodule

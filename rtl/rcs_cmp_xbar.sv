@@ -91,7 +91,7 @@ module rcs_cmp_xbar (
 
   // The grants to a bank never exceed its room.
   for (genvar b = 0; b < 8; b++) begin : g_check
-    a_room : assert property (@(posedge clk) disable iff (reset)
+    a_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       $countones(bank_push[4*b +: 4]) <= int'(bank_room[4*b +: 4]));
   end
 

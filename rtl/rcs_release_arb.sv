@@ -91,9 +91,9 @@ module rcs_release_arb (
   assign rel_data = rel_data_q;
   assign released = rel_released;
 
-  a_skid_grant : assert property (@(posedge clk) disable iff (reset)
+  a_skid_grant : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     rel_skid_valid |-> (grant == 8'd0));
-  a_skid_full : assert property (@(posedge clk) disable iff (reset)
+  a_skid_full : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     rel_skid_valid |-> rel_valid_q);
 
 endmodule

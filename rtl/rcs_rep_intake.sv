@@ -220,13 +220,13 @@ module rcs_rep_intake (
 
   // Assertions: an accepted request always finds its banks.
 
-  a_child0_bank : assert property (@(posedge clk) disable iff (reset)
+  a_child0_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     need0 |-> (first != 8'd0));
-  a_child1_bank : assert property (@(posedge clk) disable iff (reset)
+  a_child1_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     need1 |-> (second != 8'd0));
-  a_parent_slot : assert property (@(posedge clk) disable iff (reset)
+  a_parent_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     make_parent |-> (parent_create_room[3*parent[2:0] +: 3] != 3'd0));
-  a_distinct : assert property (@(posedge clk) disable iff (reset)
+  a_distinct : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (alloc0 & alloc1) == 8'd0);
 
 endmodule
