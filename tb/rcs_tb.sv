@@ -1618,6 +1618,7 @@ module rcs_tb;
 
   task automatic test_backpressure();
     longint start;
+    int     parents [$];
     count_min = 1;
     count_max = 6;
     pair_percent = 70;
@@ -1652,6 +1653,33 @@ module rcs_tb;
     $display("backpressure: every port at zero credit for up to %0d edges", zero_credit_best);
     if (zero_credit_best < 50)
       fail("the ports never ran out of credit, so the queues were never full");
+
+    // Stall releases until parent bank 0's release buffer and output registers are full, then
+    // send back-to-back first requests for new parents of that bank. Each must be created.
+    $display("backpressure: back-to-back creates into parent bank 0 while its releases stall");
+    release_mode = READY_HELD_LOW;
+    for (int i = 0; i < 6; i++) parents.push_back(hammer_parent(0, 1, i));
+    foreach (parents[i]) wait_children(parents[i], 1);
+    start = edge_count + 4;
+    foreach (parents[i]) begin
+      bit [10:0] handle = children_of[parents[i]][0];
+      send_token(i, handle, start + i);
+    end
+    wait_edges(60);
+    if (!rel_valid)
+      fail("no release waits at the port, so parent bank 0 was never stalled");
+    for (int i = 0; i < 24; i++) begin
+      bit [15:0] bitmaps [$];
+      int        parent = pick_parent(0);
+      bitmaps.push_back(16'h1 << (i % PORTS));
+      queue_parent(parent, bitmaps, 1, 100);
+      parents.push_back(parent);
+    end
+    foreach (parents[i]) wait_children(parents[i], 1, 4000);
+    $display("backpressure: %0d parents of bank 0 created behind a stalled release", parents.size());
+    release_mode = READY_ALWAYS;
+    foreach (parents[i]) wait_released(parents[i], 20000);
+    wait_quiet();
     check_errors();
   endtask
 
@@ -1742,6 +1770,47 @@ module rcs_tb;
     $display("freelist: free everything");
     void'(release_held(8'hFF, HANDLES));
     freelist_quiet_check("all children done");
+
+    // Leave banks 0 to 3 with entries on their free lists alone, drain their handle buffers by
+    // creates while non-final tokens keep them busy, and stop. Each bank must refill its buffer
+    // from its list with no further traffic, or rep_ready stays low.
+    $display("freelist: stop traffic while handle buffers wait on their free lists");
+    freelist_fill();
+    quiet_ignores_request = 1;
+    wait_quiet();
+    quiet_ignores_request = 0;
+    void'(release_held(8'h0F, 240));
+    wait_quiet();
+    begin
+      int partial [$];
+      for (int round = 0; round < 16; round++) begin
+        int fresh [$];
+        foreach (partial[i]) begin
+          foreach (children_of[partial[i]][c]) begin
+            bit [10:0] handle = children_of[partial[i]][c];
+            bit [15:0] bitmap = model.child_bitmap[handle];
+            bit [15:0] lowest = bitmap & (~bitmap + 16'd1);
+            if (model.child_live[handle] && $countones(bitmap) > 1) owe_child(handle, lowest);
+          end
+        end
+        for (int i = 0; i < 6; i++) begin
+          bit [15:0] bitmaps [$];
+          int        parent = pick_parent(-1);
+          bitmaps.push_back(16'h3 << (2 * rng.below(8)));
+          bitmaps.push_back(16'h3 << (2 * rng.below(8)));
+          queue_parent(parent, bitmaps, 0, 100);
+          fresh.push_back(parent);
+        end
+        foreach (fresh[i]) wait_children(fresh[i], 2);
+        wait_edges(300);
+        if (!rep_ready)
+          fail($sformatf("round %0d: rep_ready stayed low with free entries in banks 0 to 3", round));
+        partial = fresh;
+      end
+    end
+    wait_quiet();
+    void'(release_held(8'hFF, HANDLES));
+    freelist_quiet_check("all children done again");
     read_register(REG_POP_COUNT, pops, refused);
     $display("freelist: POP_COUNT %0d for %0d children created", pops, model.total_children);
     $display("freelist: %0d handles returned again, the closest %0d edges after their last token",
