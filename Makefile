@@ -152,7 +152,7 @@ all: gds routed-picture
 # any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
-OWN_CHECKS ?= flow-check flow-check-cases clock-report vt-mix report-cases scan-shift reset-sim
+OWN_CHECKS ?= flow-check flow-check-cases clock-report vt-mix report-cases scan-shift scan-shift-cases reset-sim reset-sim-cases
 signoff: gds
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \

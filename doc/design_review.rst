@@ -20,7 +20,7 @@ Bench runs are named by their ``+test`` value.
      - With ``rel_ready`` registered, a release loaded at the first accepting edge still sees the old ready and is handed over twice.
      - serious
      - ``rel_ready`` drives the load enable of the ``rel_`` output register directly; a skid register behind it gives the arbiter a registered condition.
-     - ``backpressure`` (scoreboard fails on a duplicate or lost release, ``rel_data`` held while stalled), ``smoke`` with ``rel_ready`` high; STA from ``rel_ready`` at SS in the placed timing run
+     - ``backpressure`` (scoreboard fails on a duplicate or lost release, ``rel_data`` held while stalled), ``smoke`` with ``rel_ready`` high; sign-off slack from ``rel_ready`` at SS and FF (run 06)
    * - R2
      - ``rep_ready`` reserving for one request lets a second request in flight take the first one's handles, or halves the creation rate.
      - serious
@@ -45,7 +45,7 @@ Bench runs are named by their ``+test`` value.
      - Registers behind a clock gate miss the synchronous reset.
      - serious
      - The synchronized reset is a term of every bank's clock enable.
-     - Four-state reset simulation with no unknown control output; scan shift simulation followed by reset (first full pass)
+     - ``make reset-sim`` (from all unknown, on the RTL and both netlists); ``make scan-shift`` (random data shifted through every chain, then reset: only sweep writes, no ``rel_valid``)
    * - R7
      - A core reset alone over-credits the completion ports.
      - serious
@@ -65,7 +65,7 @@ Bench runs are named by their ``+test`` value.
      - Macro clock pins hung on leaves after the tree is built break its skew.
      - serious
      - Macro clock pins are tree sinks with their real load, a leaf buffer for each macro.
-     - Clock report by sink group after routing (first full pass)
+     - ``make clock-report`` on the routed layout, by sink group at SS and FF (run 06: macro pins 313.9 ps against flops 297 to 309 ps)
    * - R11
      - The queue depth could be set to reach a cell count.
      - minor
@@ -75,7 +75,7 @@ Bench runs are named by their ``+test`` value.
      - One free create slot per parent bank does not cover two requests: with releases stalled and one slot taken, two requests for one parent bank lose a create.
      - serious
      - Parent create queues are four deep, ``rep_ready`` needs two free slots in every parent bank after the requests already accepted, and creates issue even while the release buffer is full.
-     - ``backpressure`` (requests for one parent bank while ``rel_ready`` is low)
+     - ``backpressure`` (releases of parent bank 0 stalled, then 24 back-to-back first requests for that bank)
    * - S2
      - A core reset strands live parent handles and buffers, and a fabric copy from before the reset can complete a new child.
      - serious
@@ -90,9 +90,9 @@ Bench runs are named by their ``+test`` value.
      - An APB access waits for the whole of a long core reset.
      - serious
      - The APB side ends a waiting access with PSLVERR when the running flag falls.
-     - ``core_reset`` (a long reset during an access)
+     - ``core_reset`` (resets of 2 to 40 cycles across accesses, including resets longer than the access)
    * - S5
      - A child bank's clock gate stops before its free-handle buffer is refilled from the free list, so ``rep_ready`` stays low.
      - serious
      - The child bank's clock enable includes a refill wanted from the never-used counter or from the free list.
-     - ``freelist`` (buffer emptied by creates, then a token that leaves bits set, then no traffic)
+     - ``freelist`` (only banks 0 to 3 free, their buffers drained behind non-final tokens, then no traffic; ``rep_ready`` must return)

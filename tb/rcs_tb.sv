@@ -2138,6 +2138,11 @@ module rcs_tb;
     $display("core_reset: %0d trials with a refusal due, %0d with an answer due, %0d either way",
              refusals_due, answers_due, either_outcome);
 
+    // A reset far longer than an access must end the access soon after it enters, not after it.
+    $display("core_reset: resets of 2,000 cycles across a write and a read");
+    core_reset_across_access(1, 2000, 0.3, 36);
+    core_reset_across_access(0, 2000, 1.0, 37);
+
     // Whether the core answered before its reset depends on one instant, so the outcomes
     // must split at one entry time, give or take the clk edge that the phase picks.
     $display("core_reset: refused up to %0.2f ns after setup, answered from %0.2f ns", latest_refusal,
