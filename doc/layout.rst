@@ -152,25 +152,27 @@ site and the height to a pair of 0.27 um rows. The margin of 2.16 um is a
 common multiple of the row height, the site and the 0.048 um M4 pitch, so that
 macros placed on a 2.16 um grid sit on row edges and their pins on M4 tracks.
 The tap area is known only once the taps are placed, so the floorplan is made
-twice: the second pass includes the tap area measured in the first.
+twice: the second pass includes the tap area measured in the first. Since RTL
+freeze the settings hold the outline that this gave (``CORE_WIDTH`` and
+``CORE_HEIGHT``), and the floorplan takes it from there.
 
-.. list-table:: Floorplan of the current RTL
+.. list-table:: Floorplan at RTL freeze
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Standard cells
-     - 6,005.3 um2
+     - 6,517.1 um2
    * - Macros (20 x 8.36 x 33.6 um)
      - 5,617.9 um2
-   * - Taps (7,068)
-     - 206.1 um2
+   * - Taps (7,132)
+     - 208.0 um2
    * - Core
-     - 116.208 x 188.460 um
+     - 118.692 x 192.780 um
    * - Die
-     - 120.528 x 192.780 um (height/width 1.5995)
+     - 123.012 x 197.100 um (height/width 1.602)
    * - Utilization
-     - 54.01%
+     - 53.94%
 
 Bands
 ~~~~~
@@ -184,7 +186,7 @@ measured from the synthesized netlist. A band whose share comes out under
 patterns in ``flow/settings.mk``. Synthesis keeps each gate's unit in its
 name, so every gate counts towards its unit.
 
-.. list-table:: Bands of the current RTL
+.. list-table:: Bands at RTL freeze
    :header-rows: 1
 
    * - Band
@@ -193,15 +195,15 @@ name, so every gate counts towards its unit.
      - Width (um)
    * - Port strip
      - ``u_cmp_group_*``
-     - 1,881.9
-     - 13.89
+     - 1,880.2
+     - 13.48
    * - FIFO column
      - FIFO macros 0 to 3, R0, pins west
      -
      - 12.44
    * - Crossbar strip
      - ``u_cmp_xbar``
-     - 1.2
+     - 1.3
      - 4.32
    * - Child column A
      - Child macros 0 to 3, MY, pins east
@@ -209,15 +211,15 @@ name, so every gate counts towards its unit.
      - 12.44
    * - Child channel
      - ``u_child_bank_*``
-     - 1,906.2
-     - 14.07
+     - 2,234.1
+     - 16.02
    * - Child column B
      - Child macros 4 to 7, R0, pins west
      -
      - 12.44
    * - Center strip
      - ``u_chain_xbar``, ``u_rep_intake``, ``u_apb_regs``, top-level logic
-     - 425.9
+     - 426.6
      - 4.32
    * - Parent column A
      - Parent macros 0 to 3, MY, pins east
@@ -225,8 +227,8 @@ name, so every gate counts towards its unit.
      - 12.44
    * - Parent channel
      - ``u_parent_bank_*``, ``u_release_arb``
-     - 1,772.9
-     - 13.09
+     - 1,957.8
+     - 14.04
    * - Parent column B
      - Parent macros 4 to 7, R0, pins west
      -
@@ -362,12 +364,15 @@ After global placement the flops are stitched by place.
 - A synchronizer's first stage is followed in its chain by its second stage,
   and no chain ends on a first stage.
 - Each ``scan_out`` port takes the place of the tie cell that held it low in
-  the RTL. The scan ports get their buffers with the other ports.
+  the RTL, through an AND gate with ``scan_en``. The gate keeps the port low in
+  functional use, as the interface document states, where the chain's last
+  register would otherwise show functional data or, for an unreset register,
+  an unknown value after reset. The clock tree stage buffers these ports.
 
 Global placement has already buffered ``scan_en``. The stitch adds the port's
 own buffer, because port buffering passes over an input held by case analysis.
 
-.. list-table:: Scan of the current RTL
+.. list-table:: Scan at RTL freeze
    :header-rows: 1
 
    * - Chains
@@ -375,16 +380,16 @@ own buffer, because port buffering passes over an input held by case analysis.
      - Flops per chain
    * - 0 to 21
      - ``clk``
-     - 377
+     - 408
    * - 22
      - ``clk``
-     - 367
+     - 389
    * - 23
      - ``pclk``
      - 63
 
-The ``scan_en`` tree has 367 buffers in 14 levels, with a fan-out of 64 at
-most, to 8,724 scan flops and the 16 clock gates.
+The ``scan_en`` tree has 399 buffers in 12 levels, with a fan-out of 65 at
+most, to 9,428 scan flops and the 16 clock gates.
 
 Clock tree
 ----------
@@ -593,7 +598,7 @@ names.
 Results
 -------
 
-.. list-table:: Placed layout of the current RTL, SS, ideal clocks
+.. list-table:: First placed layout (conflict depth 4), SS, ideal clocks
    :header-rows: 1
 
    * - Quantity
