@@ -5,7 +5,7 @@ rcs,cell_area_um2,7782
 rcs,core_area_um2,22881.4
 rcs,die_area_um2,24245.7
 rcs,excepted_endpoints,5338
-rcs,exceptions,22
+rcs,exceptions,20
 rcs,hold_slack_ns,0.009217
 rcs,max_delays_ns,1.111
 rcs,period_ns,1.111
