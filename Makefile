@@ -217,10 +217,11 @@ cell_models = scripts/cell_models --lib $(LIB_FILES) --except $(MACRO_NAME) --ne
 # shift through every chain of a stitched netlist, then reset: $(call scan_shift,NETLIST,DIR)
 define scan_shift
 	@mkdir -p $(2)
-	scripts/scan_shift --netlist $(1) --report $(SCAN_REPORT) --out $(2)
+	scripts/scan_shift --netlist $(1) --report $(SCAN_REPORT) --out $(2); echo $$? > $(2)/trace.status
 	$(call cell_models,$(1),$(2)/cells.v)
 	@printf '%s\n' $(2)/cells.v $(MACRO_MODEL) $(1) tests/scan_shift_tb.sv > $(2)/files.f
 	$(call simulate,$(2),scan_shift_tb,+chains=$(2)/chains.hex)
+	@test "$$(cat $(2)/trace.status)" = 0 || { echo "scan shift: the netlist does not trace as the stitch reported"; exit 1; }
 endef
 
 scan-shift: $(FLOW_DIR)/detail_place.odb
