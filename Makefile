@@ -13,7 +13,7 @@ STAMP = scripts/stamp
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: all synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
+.PHONY: all views synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
         vt-mix report-cases picture equivalence early flow-check flow-check-cases ci-flow signoff-source test tcl clean-flow FORCE
 
 # Each stage runs when the content of what it reads changes: its script, the files before it
@@ -145,8 +145,27 @@ flow-check-cases: $(FLOW_DIR)/detail_place.odb
 ci-flow: $(FLOW_DIR)/scan_stitch.odb
 	$(call layout_shown,ci_checks)
 
-# every stage from the RTL to the GDS and the picture of the routed layout
-all: gds routed-picture
+# hand-off views: netlist, DEF and GDS of the final layout, and for each corner, in a session
+# of its own, the extracted SPEF and the timing model; the abstract and the constraints once
+VIEWS_DIR = $(FLOW_DIR)/views
+views: $(VIEWS_DIR)/rcs.lef
+
+$(STAMPS)/views.sum: FORCE $(FLOW_DIR)/final.odb
+	@$(STAMP) $@ flow/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/final.def -- \
+	    $(call values,LIB_FILES FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES PLATFORM_DIR)
+
+$(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=slow $(call layout_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_slow.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
+	VIEW_CORNER=fast $(call layout_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_fast.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS_DIR)/
+	cp $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# every stage from the RTL to the GDS, the hand-off views and the picture of the routed layout
+all: gds views routed-picture
 
 # The whole sign-off, then the project's own checks. Every check runs, and the target fails if
 # any of them failed.
