@@ -528,6 +528,13 @@ so its cell stays empty, and the script fails on any other cell without a
 layout. ``flow/picture.tcl`` and ``flow/palette.py`` draw
 ``build/flow/rcs_routed.png``, 800 pixels wide in 256 colors.
 
+``make views`` runs ``flow/views.tcl`` once for each corner, each in a session
+with only that corner's libraries, since a session with both would give the
+fast model the slow clock-to-output. It extracts the routed wires, writes the
+SPEF and the timing model from the constraints without their port drivers, and
+at the slow corner writes the abstract LEF. The integration notes list the
+views.
+
 Checks
 ------
 

@@ -10,30 +10,29 @@ about 46,000 cells at synthesis (52,750 routed) and twenty SRAM macros.
 
 <img src="doc/images/rcs_routed.png" width="300" alt="Routed layout of rcs">
 
-The block is **not signed off**: the last whole sign-off run (run 06) failed the
-mutant check and two scan-output exceptions, listed in
-[signoff/pending](signoff/pending). Every layout and timing target below was met
-in that run.
+The block is signed off: `make signoff` from a clean checkout gives
+SIGNOFF PASS, and the project's own scripts pass (run 07). The table gives each
+target against that run.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1,111 ps, 5% OCV | slack at least 0 | +132.3 ps | sign-off, run 06 |
-| Hold at FF and SS | slack at least 0 | +9.2 ps | sign-off, run 06 |
-| Both modes (`func`, `shift`) | met | met at SS and FF | sign-off, run 06 |
-| Clock insertion delay, every flop and macro pin | at most 350 ps | 313.9 ps at SS | clock report, run 06 |
-| Clock skew | at most 80 ps | 26.8 ps at SS | clock report, run 06 |
-| Hold buffers | under 10% of cell area | 3.3% (258 um2) | clock report, run 06 |
-| SLVT share of cells | at most 28% | 1.5% | Vt mix, run 06 |
-| Static IR drop per rail, 3 mW a macro | at most 2.5% | 1.70% VDD, 1.29% VSS (estimate) | sign-off, run 06 |
-| Signals on M7 and below, M8 and M9 power | met | met | sign-off and floorplan check, run 06 |
-| Outline | 1.6:1, 54% at the floorplan | 1.6:1, 53.9% | floorplan, run 06 |
-| Scan chains | at most 500 flops | 24 chains, 408 at most | scan shift simulation, run 06 |
+| Setup at SS, 0.63 V, 100 C, 1,111 ps, 5% OCV | slack at least 0 | +132.3 ps | sign-off, run 07 |
+| Hold at FF and SS | slack at least 0 | +9.2 ps | sign-off, run 07 |
+| Both modes (`func`, `shift`) | met | met at SS and FF | sign-off, run 07 |
+| Clock insertion delay, every flop and macro pin | at most 350 ps | 313.9 ps at SS | clock report, run 07 |
+| Clock skew | at most 80 ps | 26.8 ps at SS | clock report, run 07 |
+| Hold buffers | under 10% of cell area | 3.3% (258 um2) | clock report, run 07 |
+| SLVT share of cells | at most 28% | 1.5% | Vt mix, run 07 |
+| Static IR drop per rail, 3 mW a macro | at most 2.5% | 1.70% VDD, 1.29% VSS (estimate) | sign-off, run 07 |
+| Signals on M7 and below, M8 and M9 power | met | met | sign-off and floorplan check, run 07 |
+| Outline | 1.6:1, 54% at the floorplan | 1.6:1, 53.9% | floorplan, run 07 |
+| Scan chains | at most 500 flops | 24 chains, 408 at most | scan shift simulation, run 07 |
 | Clock gating in every bank engine | 16 gates | 16 gates | RTL |
 | Sustained completions per 1,000 cycles | at least 3,500 | 3,998 | bench `workload`, RTL |
 | Completion to release, uncontended | at most 14 cycles | 11 | bench `latency`, RTL |
-| Router and deck violations | none | 0 | sign-off, run 06 |
+| Router and deck violations | none | 0 | sign-off, run 07 |
 
-The RTL is frozen, with the outline fixed at 118.692 by 192.780 um of core (see the plan, section RTL freeze). Run 06 is the layout of commit f17f159. SRAM timing and IR figures rest on the
+The RTL is frozen, with the outline fixed at 118.692 by 192.780 um of core (see the plan, section RTL freeze). Run 07 is the layout of commit 9cd9827, signed off again with the project's scripts at commit 3abe2cb. SRAM timing and IR figures rest on the
 macro's abstract, typical-only model and are estimates. The design is flat, so
 flat timing across a hierarchy does not arise.
 
@@ -54,7 +53,8 @@ the placed layout.
 | --- | --- |
 | `make test` | The test command above |
 | `make place` | Synthesis, floorplan, grid, scan and placement under `build/flow/` |
-| `make all` | Every stage to the routed, filled GDS |
+| `make all` | Every stage to the routed, filled GDS and the hand-off views |
+| `make views` | LEF, Liberty and SPEF at SS and FF, netlist, DEF, GDS and SDC under `build/flow/views/` |
 | `make signoff` | `make all`, the whole sign-off run and the project's own scripts |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make vt-mix` | Clock tree by sink group, Vt mix |
@@ -64,6 +64,6 @@ the placed layout.
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and resets, the specification the bench is written from
 - [doc/plan.rst](doc/plan.rst): units, pipelines, memories, clocks and budgets
 - [doc/layout.rst](doc/layout.rst): the layout flow, floorplan, grid, clock tree and results
+- [doc/integration.rst](doc/integration.rst): placing, clocking, feeding and timing the block beside its neighbours
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records
-- [signoff/pending](signoff/pending): what is not met yet
