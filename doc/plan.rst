@@ -89,7 +89,8 @@ or two to ``owed``.
 
 The FIFO macro holds 32 words for each port at word addresses 32q to 32q+31, q
 being the port within the group, two tokens to a word. Each port keeps write and
-read pointers in tokens (six bits each, with a wrap bit). Each cycle the write
+read pointers in tokens (six bits each) and a count of its queued tokens (seven
+bits, 0 to 64). Each cycle the write
 arbiter picks one port, round robin among those with a staged token and FIFO
 room, and writes a full word when two tokens are staged and the write pointer is
 even, or else one half word with the mask. Each cycle the read arbiter picks one
@@ -260,9 +261,11 @@ APB registers
 ~~~~~~~~~~~~~
 
 On ``pclk``, the slave holds address, write flag and write data in registers and
-raises a request, but only while the synchronized running flag is high and the
-synchronized acknowledge is low; otherwise it ends the access at once with
-``apb_pslverr``. When the acknowledge arrives it takes the core's answer (read
+raises a request, but only while the synchronized running flag is high. While
+the running flag is low it ends the access at once with ``apb_pslverr``. While
+the acknowledge of the access before is still seen high, it waits until it has
+seen the acknowledge low at two edges in a row, so that an old acknowledge is
+never taken for the new one. When the acknowledge arrives it takes the core's answer (read
 data and refused flag), drives ``apb_pready`` for one cycle and drops the
 request. If the running flag falls while the request waits, it ends the access
 with ``apb_pslverr`` and drops the request.

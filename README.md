@@ -36,6 +36,23 @@ The RTL is frozen, with the outline fixed at 118.692 by 192.780 um of core (see 
 macro's abstract, typical-only model and are estimates. The design is flat, so
 flat timing across a hierarchy does not arise.
 
+## Known limits
+
+- Error 6 (a child completing on a live parent whose count is already zero)
+  cannot be provoked from the ports, so no bench run reaches it.
+- A free-list read that finds bad parity cannot be reached from the ports
+  either; it is the only RTL branch that the bench does not cover.
+- The child bank's clock enable holds a refill term for the free-handle buffer.
+  A probe with that term removed still passed every run, because the pulse
+  outputs of the last token operation keep the gate open until the free-list
+  read issues. The term is kept, and the freelist run's idle-refill case does
+  not tell the two apart.
+- Five mutants survive within the bars: the completion crossbar's room compare,
+  one conflict queue's port bit, the intake's bank rotation, and two create
+  queue resets. The first three change only the order or choice of legal
+  outcomes, and the last two need a core reset while a create is queued.
+- Macro timing, power and IR drop rest on the abstract, typical-only SRAM model.
+
 ## Building
 
 You need the installed `signoff` command, which is the project's sign-off, and
