@@ -94,3 +94,12 @@ typical-only Liberty and are estimates.
      - 0
      - 7,782
      - Run 06: power grid, supply feed and port buffers
+   * - 07, clean checkout
+     - whole sign-off, PASS
+     - +132.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,782
+     - Run 07: whole sign-off from a clean checkout

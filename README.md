@@ -47,10 +47,12 @@ flat timing across a hierarchy does not arise.
   outputs of the last token operation keep the gate open until the free-list
   read issues. The term is kept, and the freelist run's idle-refill case does
   not tell the two apart.
-- Five mutants survive within the bars: the completion crossbar's room compare,
-  one conflict queue's port bit, the intake's bank rotation, and two create
-  queue resets. The first three change only the order or choice of legal
-  outcomes, and the last two need a core reset while a create is queued.
+- Five mutants survive within the bars (run 07): the completion crossbar's room
+  compare, one conflict queue's port bit, and three resets of create queue
+  registers. The room compare changes only when a lane waits. The create queue
+  resets matter only for a core reset while a create is queued, or for the
+  second slot of a child create queue, which never fills because a create issues
+  in the cycle after it arrives.
 - Macro timing, power and IR drop rest on the abstract, typical-only SRAM model.
 
 ## Building
