@@ -24,7 +24,7 @@ Bench runs are named by their ``+test`` value.
    * - R2
      - ``rep_ready`` reserving for one request lets a second request in flight take the first one's handles, or halves the creation rate.
      - serious
-     - ``rep_ready`` holds resources for two requests beyond those accepted: four eligible child banks and two create slots in every parent bank.
+     - ``rep_ready`` holds resources for two requests beyond those accepted, which are four child banks with handles. Creates need no reservation (S6).
      - ``ready_stream`` (2,000 requests back to back, 4,000 handles, none live twice)
    * - R3
      - Two allocations from one bank, or a free racing a free-list read, hand a handle out twice or lose one.
@@ -74,7 +74,7 @@ Bench runs are named by their ``+test`` value.
    * - S1
      - One free create slot per parent bank does not cover two requests: with releases stalled and one slot taken, two requests for one parent bank lose a create.
      - serious
-     - Parent create queues are four deep, ``rep_ready`` needs two free slots in every parent bank after the requests already accepted, and creates issue even while the release buffer is full.
+     - Creates issue even while the release buffer is full, so a create issues in the cycle after it arrives. The four-deep parent create queue of the first fix proved unused and became one register (S6).
      - ``backpressure`` (releases of parent bank 0 stalled, then 24 back-to-back first requests for that bank)
    * - S2
      - A core reset strands live parent handles and buffers, and a fabric copy from before the reset can complete a new child.
@@ -96,3 +96,8 @@ Bench runs are named by their ``+test`` value.
      - serious
      - The child bank's clock enable includes a refill wanted from the never-used counter or from the free list.
      - ``freelist`` (only banks 0 to 3 free, their buffers drained behind non-final tokens, then no traffic; ``rep_ready`` must return)
+   * - S6
+     - The second slot of the child create queue, and slots two to four of the parent's, never fill. A bank takes at most one create at an edge and, once swept, issues it in the next cycle ahead of all other work, and no create arrives before every bank has swept.
+     - minor
+     - Each bank holds one create register. The intake no longer reads create room, and ``rep_ready`` reserves handles only.
+     - Assertion ``a_create_free`` in both banks, in every run; before the change, an occupancy assertion held in all twelve runs and failed at once when set to allow no create (run 08)

@@ -303,9 +303,10 @@ handles are zero. Child 0's handle comes from a different bank than child 1's.
 A handle is never returned while the child that it names is live.
 
 ``rep_ready`` comes from a register and is high only when the block holds the
-resources for two more requests beyond those already accepted: two child handles
-in each of them from at least four banks with a free create slot, and two free
-create slots in every parent bank. With uniformly spread handles and no release
+resources for two more requests beyond those already accepted, which are two
+child handles in each of them from at least four banks. A create never waits for
+room, because every bank issues a create in the cycle after it arrives, ahead of
+all other work. With uniformly spread handles and no release
 backpressure it stays high, so you can send one request in every cycle, which is
 two child creations per cycle.
 

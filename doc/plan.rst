@@ -131,7 +131,7 @@ Child bank engine
 ~~~~~~~~~~~~~~~~~
 
 One operation issues per cycle, in this order: the table sweep after reset, the
-head of the create queue, the head of the conflict queue, a free-list read. An
+create register, the head of the conflict queue, a free-list read. An
 issued operation's address is captured by the macro at the issue edge (stage 1).
 In the next cycle the macro's data, or the forwarded result, is modified and
 written back, and the result register is loaded at the same edge (stage 2).
@@ -162,10 +162,12 @@ head that is about to change, and the buffer always has room for its result.
 Never-used entries, buffer, list, the pop in flight and the live children always
 add up to 256; FREE_COUNT reports the first four summed.
 
-Allocation. The bank shows its buffer's head entry and count, and the free slots
-of its two-entry create queue, all from registers. When the intake allocates from
-the bank, the bank pops the buffer and pushes a create for that entry into the
-create queue at the same edge.
+Allocation. The bank shows its buffer's head entry and count from registers.
+When the intake allocates from the bank, the bank pops the buffer and loads a
+create for that entry into its create register at the same edge. Once the bank
+has swept, the create issues in the next cycle, ahead of all other work, so the
+register is free again at every edge and the intake needs no room signal for it.
+The parent bank's create register works the same way.
 
 Clock gate. Every register of the bank sits behind one ``rcs_clock_gate`` whose
 test enable is ``scan_en``. The enable is high while the bank is in reset or
@@ -179,7 +181,7 @@ Ports of ``rcs_child_bank #(BANK, CONFLICT_DEPTH)``: ``clk``, ``reset``,
 ``scan_en``, ``swept``, ``tok_push[3:0]``, ``tok_entry[31:0]``,
 ``tok_port[15:0]``, ``room[3:0]``, ``alloc``, ``alloc_parent[10:0]``,
 ``alloc_bitmap[15:0]``, ``alloc_bad_parity``, ``hand_entry[7:0]``,
-``hand_count[2:0]``, ``create_room[1:0]``, ``done_valid``,
+``hand_count[2:0]``, ``done_valid``,
 ``done_parent[10:0]``, ``done_error``, ``done_grant``, ``err_invalid``,
 ``err_port_clear``, ``err_parity``, ``completed``, ``popped``,
 ``free_count[8:0]``.
@@ -187,7 +189,7 @@ Ports of ``rcs_child_bank #(BANK, CONFLICT_DEPTH)``: ``clk``, ``reset``,
 Parent bank engine
 ~~~~~~~~~~~~~~~~~~
 
-Creates issue first, from a four-entry create queue, then decrements from the
+Creates issue first, from a create register, then decrements from the
 conflict queue, which takes up to two child-done operations per cycle. A create
 writes the whole entry and passes through stage 2 like any operation, so the
 forward covers a decrement right behind it. A decrement checks parity, valid and
@@ -200,7 +202,7 @@ the child bank's rule without the refill terms.
 Ports of ``rcs_parent_bank #(BANK, CONFLICT_DEPTH)``: ``clk``, ``reset``,
 ``scan_en``, ``swept``, ``create``, ``create_entry[7:0]``,
 ``create_count[5:0]``, ``create_head[11:0]``, ``create_queue[2:0]``,
-``create_bad_parity``, ``create_room[2:0]``, ``dec_push[1:0]``,
+``create_bad_parity``, ``dec_push[1:0]``,
 ``dec_entry[15:0]``, ``dec_error[1:0]``, ``room[3:0]``, ``rel_valid``,
 ``rel_data[27:0]``, ``rel_grant``, ``err_invalid``, ``err_zero``,
 ``err_parity``.
@@ -238,20 +240,21 @@ Replication intake
 A request is captured in the request register at the edge of its handshake
 (edge k). In the next cycle the intake allocates child 0 from the first eligible
 bank at or after a rotating pointer and child 1 from the next eligible one. A bank
-is eligible when its buffer holds a handle and its create queue has a free slot.
+is eligible when its buffer holds a handle.
 The allocations, the parent create and the handle register all take effect at
 edge k+1. ``rep_ready`` is loaded at the same edge: it is high when, after this
-cycle's allocations, at least four banks are still eligible and every parent
-bank's create queue has two free slots after this cycle's create. Two later
-requests can then take two handles each from distinct banks and a create slot
-each in any parent bank. The parity injection flags from the registers are
-applied to the first child, and the first parent, created after they are set.
+cycle's allocations, at least four banks are still eligible. Two later requests
+can then take two handles each from distinct banks. A parent bank takes at most
+one create at an edge, since one request is accepted at an edge, and it issues
+that create in the next cycle, so no parent room is needed. The parity injection
+flags from the registers are applied to the first child, and the first parent,
+created after they are set.
 
 Ports of ``rcs_rep_intake``: ``clk``, ``reset``, ``running``, ``rep_valid``,
 ``rep_data[63:0]``, ``rep_ready`` (before reset gating), ``rep_handles[23:0]``,
-``hand_entry[63:0]``, ``hand_count[23:0]``, ``child_create_room[15:0]``,
+``hand_entry[63:0]``, ``hand_count[23:0]``,
 ``alloc[7:0]``, ``alloc_parent[10:0]``, ``alloc_bitmap[127:0]``,
-``alloc_bad_parity[7:0]``, ``parent_create_room[23:0]``, ``create[7:0]``,
+``alloc_bad_parity[7:0]``, ``create[7:0]``,
 ``create_entry[7:0]``, ``create_count[5:0]``, ``create_head[11:0]``,
 ``create_queue[2:0]``, ``create_bad_parity``, ``inject_child``,
 ``inject_parent``, ``inject_child_used``, ``inject_parent_used``,

@@ -170,7 +170,6 @@ module rcs #(
   logic [7:0]   alloc_bad_parity;
   logic [63:0]  hand_entry;
   logic [23:0]  hand_count;
-  logic [15:0]  child_create_room;
   logic [7:0]   done_valid;
   logic [87:0]  done_parent;
   logic [7:0]   done_error;
@@ -200,7 +199,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[0]),
     .hand_entry       (hand_entry[7:0]),
     .hand_count       (hand_count[2:0]),
-    .create_room      (child_create_room[1:0]),
     .done_valid       (done_valid[0]),
     .done_parent      (done_parent[10:0]),
     .done_error       (done_error[0]),
@@ -231,7 +229,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[1]),
     .hand_entry       (hand_entry[15:8]),
     .hand_count       (hand_count[5:3]),
-    .create_room      (child_create_room[3:2]),
     .done_valid       (done_valid[1]),
     .done_parent      (done_parent[21:11]),
     .done_error       (done_error[1]),
@@ -262,7 +259,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[2]),
     .hand_entry       (hand_entry[23:16]),
     .hand_count       (hand_count[8:6]),
-    .create_room      (child_create_room[5:4]),
     .done_valid       (done_valid[2]),
     .done_parent      (done_parent[32:22]),
     .done_error       (done_error[2]),
@@ -293,7 +289,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[3]),
     .hand_entry       (hand_entry[31:24]),
     .hand_count       (hand_count[11:9]),
-    .create_room      (child_create_room[7:6]),
     .done_valid       (done_valid[3]),
     .done_parent      (done_parent[43:33]),
     .done_error       (done_error[3]),
@@ -324,7 +319,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[4]),
     .hand_entry       (hand_entry[39:32]),
     .hand_count       (hand_count[14:12]),
-    .create_room      (child_create_room[9:8]),
     .done_valid       (done_valid[4]),
     .done_parent      (done_parent[54:44]),
     .done_error       (done_error[4]),
@@ -355,7 +349,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[5]),
     .hand_entry       (hand_entry[47:40]),
     .hand_count       (hand_count[17:15]),
-    .create_room      (child_create_room[11:10]),
     .done_valid       (done_valid[5]),
     .done_parent      (done_parent[65:55]),
     .done_error       (done_error[5]),
@@ -386,7 +379,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[6]),
     .hand_entry       (hand_entry[55:48]),
     .hand_count       (hand_count[20:18]),
-    .create_room      (child_create_room[13:12]),
     .done_valid       (done_valid[6]),
     .done_parent      (done_parent[76:66]),
     .done_error       (done_error[6]),
@@ -417,7 +409,6 @@ module rcs #(
     .alloc_bad_parity (alloc_bad_parity[7]),
     .hand_entry       (hand_entry[63:56]),
     .hand_count       (hand_count[23:21]),
-    .create_room      (child_create_room[15:14]),
     .done_valid       (done_valid[7]),
     .done_parent      (done_parent[87:77]),
     .done_error       (done_error[7]),
@@ -456,7 +447,6 @@ module rcs #(
   logic [11:0]  create_head;
   logic [2:0]   create_queue;
   logic         create_bad_parity;
-  logic [23:0]  parent_create_room;
   logic [7:0]   buf_valid;
   logic [223:0] buf_data;
   logic [7:0]   buf_grant;
@@ -478,7 +468,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[2:0]),
     .dec_push          (dec_push[1:0]),
     .dec_entry         (dec_entry[15:0]),
     .dec_error         (dec_error[1:0]),
@@ -505,7 +494,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[5:3]),
     .dec_push          (dec_push[3:2]),
     .dec_entry         (dec_entry[31:16]),
     .dec_error         (dec_error[3:2]),
@@ -532,7 +520,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[8:6]),
     .dec_push          (dec_push[5:4]),
     .dec_entry         (dec_entry[47:32]),
     .dec_error         (dec_error[5:4]),
@@ -559,7 +546,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[11:9]),
     .dec_push          (dec_push[7:6]),
     .dec_entry         (dec_entry[63:48]),
     .dec_error         (dec_error[7:6]),
@@ -586,7 +572,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[14:12]),
     .dec_push          (dec_push[9:8]),
     .dec_entry         (dec_entry[79:64]),
     .dec_error         (dec_error[9:8]),
@@ -613,7 +598,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[17:15]),
     .dec_push          (dec_push[11:10]),
     .dec_entry         (dec_entry[95:80]),
     .dec_error         (dec_error[11:10]),
@@ -640,7 +624,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[20:18]),
     .dec_push          (dec_push[13:12]),
     .dec_entry         (dec_entry[111:96]),
     .dec_error         (dec_error[13:12]),
@@ -667,7 +650,6 @@ module rcs #(
     .create_head       (create_head),
     .create_queue      (create_queue),
     .create_bad_parity (create_bad_parity),
-    .create_room       (parent_create_room[23:21]),
     .dec_push          (dec_push[15:14]),
     .dec_entry         (dec_entry[127:112]),
     .dec_error         (dec_error[15:14]),
@@ -717,12 +699,10 @@ module rcs #(
     .rep_handles        (rep_handles),
     .hand_entry         (hand_entry),
     .hand_count         (hand_count),
-    .child_create_room  (child_create_room),
     .alloc              (alloc),
     .alloc_parent       (alloc_parent),
     .alloc_bitmap       (alloc_bitmap),
     .alloc_bad_parity   (alloc_bad_parity),
-    .parent_create_room (parent_create_room),
     .create             (create),
     .create_entry       (create_entry),
     .create_count       (create_count),

@@ -17,7 +17,6 @@ module rcs_child_bank #(
     input  logic        alloc_bad_parity,
     output logic [7:0]  hand_entry,
     output logic [2:0]  hand_count,
-    output logic [1:0]  create_room,
     output logic        done_valid,
     output logic [10:0] done_parent,
     output logic        done_error,
@@ -63,15 +62,12 @@ module rcs_child_bank #(
   logic [2:0]       tok_total;
   logic [PTR_W-1:0] tok_slot [LANES];
 
-  // create queue, two entries, slot 0 is the head
-  logic [1:0]  cr_count_q;
-  logic [1:0]  cr_count_next;
-  logic [7:0]  cr_entry_q  [2];
-  logic [10:0] cr_parent_q [2];
-  logic [15:0] cr_bitmap_q [2];
-  logic [1:0]  cr_bad_q;
-  logic        cr_nonempty;
-  logic        cr_push_slot;
+  // create register
+  logic        cr_valid_q;
+  logic [7:0]  cr_entry_q;
+  logic [10:0] cr_parent_q;
+  logic [15:0] cr_bitmap_q;
+  logic        cr_bad_q;
   logic        create_parity;
   logic [31:0] create_word;
 
@@ -244,43 +240,31 @@ module rcs_child_bank #(
     end
   end
 
-  // Create queue: pushed by an allocation, popped when a create issues
-  assign cr_nonempty = cr_count_q != 2'd0;
-  assign cr_push_slot = 1'(cr_count_q - 2'(issue_create));
-  assign cr_count_next = cr_count_q + 2'(alloc) - 2'(issue_create);
-
+  // Create register: loaded by an allocation. Once the bank has swept, a
+  // create issues in the cycle after it is loaded, ahead of every other
+  // operation, so the register is free again at the next allocation.
   always_ff @(posedge gclk) begin
     if (reset) begin
-      for (int i = 0; i < 2; i++) begin
-        cr_entry_q[i] <= 8'd0;
-        cr_parent_q[i] <= 11'd0;
-        cr_bitmap_q[i] <= 16'd0;
-      end
-      cr_bad_q <= 2'd0;
-      cr_count_q <= 2'd0;
-      create_room <= 2'd0;
+      cr_valid_q <= 1'b0;
+      cr_entry_q <= 8'd0;
+      cr_parent_q <= 11'd0;
+      cr_bitmap_q <= 16'd0;
+      cr_bad_q <= 1'b0;
     end else begin
-      if (issue_create) begin
-        cr_entry_q[0] <= cr_entry_q[1];
-        cr_parent_q[0] <= cr_parent_q[1];
-        cr_bitmap_q[0] <= cr_bitmap_q[1];
-        cr_bad_q[0] <= cr_bad_q[1];
-      end
+      cr_valid_q <= alloc | (cr_valid_q & !issue_create);
       if (alloc) begin
-        cr_entry_q[cr_push_slot] <= hand_entry;
-        cr_parent_q[cr_push_slot] <= alloc_parent;
-        cr_bitmap_q[cr_push_slot] <= alloc_bitmap;
-        cr_bad_q[cr_push_slot] <= alloc_bad_parity;
+        cr_entry_q <= hand_entry;
+        cr_parent_q <= alloc_parent;
+        cr_bitmap_q <= alloc_bitmap;
+        cr_bad_q <= alloc_bad_parity;
       end
-      cr_count_q <= cr_count_next;
-      create_room <= 2'd2 - cr_count_next;
     end
   end
 
-  // whole entry of the create at the queue head: valid, bitmap, parent, error
+  // whole entry of the create: valid, bitmap, parent, error
   // clear and even parity (inverted when the create carries bad parity)
-  assign create_parity = ^{cr_bitmap_q[0], cr_parent_q[0]} ^ 1'b1 ^ cr_bad_q[0];
-  assign create_word = {2'b00, 1'b0, create_parity, 1'b1, cr_bitmap_q[0], cr_parent_q[0]};
+  assign create_parity = ^{cr_bitmap_q, cr_parent_q} ^ 1'b1 ^ cr_bad_q;
+  assign create_word = {2'b00, 1'b0, create_parity, 1'b1, cr_bitmap_q, cr_parent_q};
 
   // Issue
   // A token operation needs a child-done slot for itself and for a token
@@ -290,8 +274,8 @@ module rcs_child_bank #(
   // and no token operation or pop in flight.
   assign pop_wanted = nu_ptr_q[8] && (list_len_q != 9'd0) && (hand_count <= 3'd1);
 
-  assign issue_create = swept && cr_nonempty;
-  assign issue_token = swept && !cr_nonempty && cq_nonempty && done_has_room;
+  assign issue_create = swept && cr_valid_q;
+  assign issue_token = swept && !cr_valid_q && cq_nonempty && done_has_room;
   assign issue_pop = swept && !issue_create && !issue_token && pop_wanted && !s2_token_q && !s2_pop_q;
 
   always_comb begin
@@ -300,7 +284,7 @@ module rcs_child_bank #(
       issue_entry = cq_head_entry;
     end
     if (issue_create) begin
-      issue_entry = cr_entry_q[0];
+      issue_entry = cr_entry_q;
     end
   end
 
@@ -541,7 +525,7 @@ module rcs_child_bank #(
   // Clock gate enable
   assign refill_wanted = (!nu_ptr_q[8] && !hand_full) || pop_wanted;
   assign pulse_any = err_invalid | err_port_clear | err_parity | completed | popped;
-  assign gate_enable = reset | !swept | (|tok_push) | alloc | cq_nonempty | cr_nonempty | done_valid | s2_valid | refill_wanted | pulse_any;
+  assign gate_enable = reset | !swept | (|tok_push) | alloc | cq_nonempty | cr_valid_q | done_valid | s2_valid | refill_wanted | pulse_any;
 
   // Assertions (checked once the sweep after a reset has ended)
   logic check_on;
@@ -551,8 +535,10 @@ module rcs_child_bank #(
     if (check_on) begin
       a_tok_room : assert ($countones(tok_push) <= int'(room))
         else $error("rcs_child_bank %0d: tokens pushed beyond the conflict queue room", BANK);
-      a_alloc : assert (!alloc || ((hand_count != 3'd0) && (create_room != 2'd0)))
-        else $error("rcs_child_bank %0d: allocation without a handle or a create slot", BANK);
+      a_alloc : assert (!alloc || (hand_count != 3'd0))
+        else $error("rcs_child_bank %0d: allocation without a handle", BANK);
+      a_create_free : assert (!alloc || !cr_valid_q || issue_create)
+        else $error("rcs_child_bank %0d: allocation while the create register holds a create", BANK);
       a_done_grant : assert (!done_grant || done_valid)
         else $error("rcs_child_bank %0d: child-done grant without a child-done", BANK);
       a_done_overflow : assert (!done_push || !done1_valid_q || done_grant)

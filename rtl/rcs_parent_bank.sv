@@ -13,7 +13,6 @@ module rcs_parent_bank #(
     input  logic [11:0] create_head,
     input  logic [2:0]  create_queue,
     input  logic        create_bad_parity,
-    output logic [2:0]  create_room,
     input  logic [1:0]  dec_push,
     input  logic [15:0] dec_entry,
     input  logic [1:0]  dec_error,
@@ -59,16 +58,13 @@ module rcs_parent_bank #(
   logic [1:0]       dec_total;
   logic [PTR_W-1:0] dec_slot [SLOTS];
 
-  // create queue, four entries, slot 0 is the head
-  logic [2:0]  cr_count_q;
-  logic [2:0]  cr_count_next;
-  logic [7:0]  cr_entry_q [4];
-  logic [5:0]  cr_cnt_q   [4];
-  logic [11:0] cr_head_q  [4];
-  logic [2:0]  cr_queue_q [4];
-  logic [3:0]  cr_bad_q;
-  logic        cr_nonempty;
-  logic [1:0]  cr_push_slot;
+  // create register
+  logic        cr_valid_q;
+  logic [7:0]  cr_entry_q;
+  logic [5:0]  cr_cnt_q;
+  logic [11:0] cr_head_q;
+  logic [2:0]  cr_queue_q;
+  logic        cr_bad_q;
   logic        create_parity;
   logic [31:0] create_word;
 
@@ -208,57 +204,42 @@ module rcs_parent_bank #(
     end
   end
 
-  // Create queue
-  assign cr_nonempty = cr_count_q != 3'd0;
-  assign cr_push_slot = 2'(cr_count_q - 3'(issue_create));
-  assign cr_count_next = cr_count_q + 3'(create) - 3'(issue_create);
-
+  // Create register: loaded by a create from the intake. Once the bank has
+  // swept, a create issues in the cycle after it is loaded, ahead of every
+  // decrement, so the register is free again at the next create.
   always_ff @(posedge gclk) begin
     if (reset) begin
-      for (int i = 0; i < 4; i++) begin
-        cr_entry_q[i] <= 8'd0;
-        cr_cnt_q[i] <= 6'd0;
-        cr_head_q[i] <= 12'd0;
-        cr_queue_q[i] <= 3'd0;
-      end
-      cr_bad_q <= 4'd0;
-      cr_count_q <= 3'd0;
-      create_room <= 3'd0;
+      cr_valid_q <= 1'b0;
+      cr_entry_q <= 8'd0;
+      cr_cnt_q <= 6'd0;
+      cr_head_q <= 12'd0;
+      cr_queue_q <= 3'd0;
+      cr_bad_q <= 1'b0;
     end else begin
-      if (issue_create) begin
-        for (int i = 0; i < 3; i++) begin
-          cr_entry_q[i] <= cr_entry_q[i+1];
-          cr_cnt_q[i] <= cr_cnt_q[i+1];
-          cr_head_q[i] <= cr_head_q[i+1];
-          cr_queue_q[i] <= cr_queue_q[i+1];
-          cr_bad_q[i] <= cr_bad_q[i+1];
-        end
-      end
+      cr_valid_q <= create | (cr_valid_q & !issue_create);
       if (create) begin
-        cr_entry_q[cr_push_slot] <= create_entry;
-        cr_cnt_q[cr_push_slot] <= create_count;
-        cr_head_q[cr_push_slot] <= create_head;
-        cr_queue_q[cr_push_slot] <= create_queue;
-        cr_bad_q[cr_push_slot] <= create_bad_parity;
+        cr_entry_q <= create_entry;
+        cr_cnt_q <= create_count;
+        cr_head_q <= create_head;
+        cr_queue_q <= create_queue;
+        cr_bad_q <= create_bad_parity;
       end
-      cr_count_q <= cr_count_next;
-      create_room <= 3'd4 - cr_count_next;
     end
   end
 
-  // whole entry of the create at the queue head: valid, count, head, queue,
+  // whole entry of the create: valid, count, head, queue,
   // error clear and even parity (inverted when the create carries bad parity)
-  assign create_parity = ^{cr_queue_q[0], cr_head_q[0], cr_cnt_q[0]} ^ 1'b1 ^ cr_bad_q[0];
-  assign create_word = {8'd0, create_parity, 1'b0, 1'b1, cr_queue_q[0], cr_head_q[0], cr_cnt_q[0]};
+  assign create_parity = ^{cr_queue_q, cr_head_q, cr_cnt_q} ^ 1'b1 ^ cr_bad_q;
+  assign create_word = {8'd0, create_parity, 1'b0, 1'b1, cr_queue_q, cr_head_q, cr_cnt_q};
 
   // Issue
   // A decrement needs a release slot for itself and for a decrement in flight:
   // release count + in-flight decrement <= 1.
   assign rel_has_room = !rel1_valid_q && !(rel_valid && s2_dec_q);
 
-  assign issue_create = swept && cr_nonempty;
-  assign issue_dec = swept && !cr_nonempty && cq_nonempty && rel_has_room;
-  assign issue_entry = issue_create ? cr_entry_q[0] : cq_entry_q[cq_rd_q];
+  assign issue_create = swept && cr_valid_q;
+  assign issue_dec = swept && !cr_valid_q && cq_nonempty && rel_has_room;
+  assign issue_entry = issue_create ? cr_entry_q : cq_entry_q[cq_rd_q];
 
   assign sram_read_enable = issue_dec;
   assign sram_read_address = cq_entry_q[cq_rd_q][7:1];
@@ -388,7 +369,7 @@ module rcs_parent_bank #(
 
   // Clock gate enable
   assign pulse_any = err_invalid | err_zero | err_parity;
-  assign gate_enable = reset | !swept | create | (|dec_push) | cr_nonempty | cq_nonempty | rel_valid | s2_valid | pulse_any;
+  assign gate_enable = reset | !swept | create | (|dec_push) | cr_valid_q | cq_nonempty | rel_valid | s2_valid | pulse_any;
 
   // Assertions (checked once the sweep after a reset has ended)
   logic check_on;
@@ -398,15 +379,15 @@ module rcs_parent_bank #(
     if (check_on) begin
       a_dec_room : assert ($countones(dec_push) <= int'(room))
         else $error("rcs_parent_bank %0d: decrements pushed beyond the conflict queue room", BANK);
-      a_create_room : assert (!create || (create_room != 3'd0))
-        else $error("rcs_parent_bank %0d: create without a create slot", BANK);
+      a_create_free : assert (!create || !cr_valid_q || issue_create)
+        else $error("rcs_parent_bank %0d: create while the create register holds a create", BANK);
       a_rel_grant : assert (!rel_grant || rel_valid)
         else $error("rcs_parent_bank %0d: release grant without a release", BANK);
       a_rel_overflow : assert (!rel_push || !rel1_valid_q || rel_grant)
         else $error("rcs_parent_bank %0d: release buffer overflow", BANK);
       a_one_issue : assert (!(issue_create && issue_dec))
         else $error("rcs_parent_bank %0d: two operations issued in one cycle", BANK);
-      a_counts : assert ((cr_count_q <= 3'd4) && (int'(cq_count_q) <= CONFLICT_DEPTH))
+      a_counts : assert (int'(cq_count_q) <= CONFLICT_DEPTH)
         else $error("rcs_parent_bank %0d: queue count out of range", BANK);
     end
   end

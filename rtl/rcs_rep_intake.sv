@@ -9,12 +9,10 @@ module rcs_rep_intake (
   output logic [23:0]  rep_handles,
   input  logic [63:0]  hand_entry,
   input  logic [23:0]  hand_count,
-  input  logic [15:0]  child_create_room,
   output logic [7:0]   alloc,
   output logic [10:0]  alloc_parent,
   output logic [127:0] alloc_bitmap,
   output logic [7:0]   alloc_bad_parity,
-  input  logic [23:0]  parent_create_room,
   output logic [7:0]   create,
   output logic [7:0]   create_entry,
   output logic [5:0]   create_count,
@@ -98,9 +96,11 @@ module rcs_rep_intake (
     logic       ge1;
     logic       ge2;
 
-    assign eligible[b] = (hand_count[3*b +: 3] != 3'd0) & (child_create_room[2*b +: 2] != 2'd0);
-    // An allocation leaves the bank without a handle or a create slot.
-    assign fragile[b] = (hand_count[3*b +: 3] == 3'd1) | (child_create_room[2*b +: 2] == 2'd1);
+    // A bank's create register is always free for an allocation, since its
+    // create issues in the cycle after it is loaded.
+    assign eligible[b] = hand_count[3*b +: 3] != 3'd0;
+    // An allocation leaves the bank without a handle.
+    assign fragile[b] = hand_count[3*b +: 3] == 3'd1;
 
     // Eligible banks that come before this one, from the pointer on: bank m
     // comes before bank b when (m < b) ? (from[m] | ~from[b]) : (from[m] & ~from[b]).
@@ -170,7 +170,6 @@ module rcs_rep_intake (
 
   logic [7:0] eligible_after;
   logic [3:0] n_after;
-  logic [7:0] parent_ok;
   logic       ready_next;
 
   assign eligible_after = eligible & ~(alloc & fragile);
@@ -182,11 +181,7 @@ module rcs_rep_intake (
     end
   end
 
-  for (genvar p = 0; p < 8; p++) begin : g_parent_room
-    assign parent_ok[p] = create[p] ? (parent_create_room[3*p +: 3] >= 3'd3) : (parent_create_room[3*p +: 3] >= 3'd2);
-  end
-
-  assign ready_next = running & (n_after >= 4'd4) & (&parent_ok);
+  assign ready_next = running & (n_after >= 4'd4);
 
   // The pointer moves to the bank after the last one allocated: the banks
   // above it come first. (No bank above bank 7 leaves all low, which orders
@@ -224,8 +219,6 @@ module rcs_rep_intake (
     need0 |-> (first != 8'd0));
   a_child1_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     need1 |-> (second != 8'd0));
-  a_parent_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    make_parent |-> (parent_create_room[3*parent[2:0] +: 3] != 3'd0));
   a_distinct : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (alloc0 & alloc1) == 8'd0);
 
