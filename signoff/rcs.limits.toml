@@ -102,3 +102,8 @@ min = 3500
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 54% starting utilization at 1.6:1, die 123.012 x 197.100 um
+[[goal]]
+figure = "die_area_um2"
+max = 24246
