@@ -3,6 +3,11 @@
 source flow/corners.tcl
 read_db $flow_dir/eco.odb
 
+# drop the M5 obstructions over the pin columns, which served the router alone
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} { odb::dbObstruction_destroy $obstruction }
+}
+
 # fill the rows
 filler_placement $::env(FILL_CELLS)
 global_connect
