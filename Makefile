@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: all views synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
-        vt-mix report-cases picture equivalence early flow-check flow-check-cases ci-flow signoff-source test tcl clean-flow FORCE
+        vt-mix port-window report-cases picture equivalence early flow-check flow-check-cases ci-flow signoff-source test tcl clean-flow FORCE
 
 # Each stage runs when the content of what it reads changes: its script, the files before it
 # and the settings it uses. A stamp file changes only then, and the stage depends on it alone.
@@ -37,7 +37,8 @@ REPORT_PLACED_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CORNER_VARS = FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES SLVT_LEF LVT_ONLY_CELLS HOLD_CELLS \
               CLOCK_WIRE_LAYER
 CTS_VARS = $(CORNER_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER CHILD_MACROS PARENT_MACROS \
-           CLOCK_ROOT_BUFFER MACRO_CLOCK_BUFFER CLOCK_BUFFERS CTS_TOOL_ARGS PORT_BUFFER
+           CLOCK_ROOT_BUFFER MACRO_CLOCK_BUFFER CLOCK_BUFFERS CTS_TOOL_ARGS PORT_BUFFER \
+           CLOCK_LATEST_TARGET CLOCK_DELAY_BUFFER
 TIMING_REPAIR_VARS = $(CORNER_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN \
                      SLEW_MARGIN CAP_MARGIN
 GLOBAL_ROUTE_VARS = $(TIMING_REPAIR_VARS) ROUTING_ADJUSTMENT
@@ -171,7 +172,7 @@ all: gds views routed-picture
 # any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
-OWN_CHECKS ?= flow-check flow-check-cases clock-report vt-mix report-cases scan-shift scan-shift-cases reset-sim reset-sim-cases
+OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-cases reset-sim reset-sim-cases
 signoff: gds
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -190,6 +191,22 @@ clock-report: $(FLOW_DIR)/final.odb
 	    $(call layout_script,scripts/clock_report.tcl) > $(CLOCK_REPORT_OUT:.txt=.log) 2>&1; \
 	    status=$$?; cat $(CLOCK_REPORT_OUT); grep -h "^clock report\|^FAIL\|^failed" $(CLOCK_REPORT_OUT:.txt=.log); \
 	    exit $$status
+
+# port timing of the routed layout with the neighbours' clocks at this block's earliest and mean
+# register arrivals and at their own tree's figure, for each mode at each corner
+PORT_WINDOW_DIR ?= $(FLOW_DIR)/reports/port_window
+PORT_WINDOW_RUNS ?= func:slow:$(NEIGHBOUR_ARRIVAL_SLOW) func:fast:$(NEIGHBOUR_ARRIVAL_FAST) \
+                    shift:slow:$(NEIGHBOUR_ARRIVAL_SLOW) shift:fast:$(NEIGHBOUR_ARRIVAL_FAST)
+port-window: $(FLOW_DIR)/final.odb
+	@mkdir -p $(PORT_WINDOW_DIR); status=0; \
+	for run in $(PORT_WINDOW_RUNS); do \
+	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; arrival=$${rest#*:}; \
+	    report=$(PORT_WINDOW_DIR)/$$mode.$$corner.txt; \
+	    PORT_WINDOW_MODE=$$mode PORT_WINDOW_CORNER=$$corner PORT_WINDOW_NEIGHBOUR=$$arrival \
+	    PORT_WINDOW_DEF=$(FLOW_DIR)/final.def PORT_WINDOW_OUT=$$report \
+	        $(call layout_script,scripts/port_window.tcl) > $${report%.txt}.log 2>&1 || status=1; \
+	    cat $$report 2>/dev/null; grep -h "^port window\|^FAIL\|^failed" $${report%.txt}.log; echo; \
+	done; exit $$status
 
 vt-mix: $(FLOW_DIR)/final.odb
 	scripts/vt_mix $(FLOW_DIR)/final.def

@@ -56,6 +56,38 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
     {*}$::env(CTS_TOOL_ARGS)
 detailed_placement
 
+# Delay each clock at its port, a buffer at a time, while the latest sink at SS stays within the
+# common figure that the neighbours build their trees to. Their port registers then see the same edge as
+# this block's, so the ports need no skew budget. The targets are placement estimates.
+set_propagated_clock [all_clocks]
+proc latest_sink {clock} {
+    estimate_parasitics -placement
+    with_output_to_variable text { report_clock_latency -clock $clock -corner slow }
+    if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $text -> early late]} {
+        error "no latency of $clock in the report:\n$text"
+    }
+    return $late
+}
+foreach {clock target} $::env(CLOCK_LATEST_TARGET) {
+    set box [[$block findBTerm $clock] getBBox]
+    set location [list [microns [$box xMin]] [expr {[microns [$box yMax]] + 2.0}]]
+    set latest [latest_sink $clock]
+    set step 15.0
+    set count 0
+    while {$latest + $step <= $target} {
+        set delay [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net $clock -location $location \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay]
+        set_dont_touch $delay
+        set next [latest_sink $clock]
+        set step [expr {$next - $latest}]
+        set latest $next
+        incr count
+    }
+    puts [format "%s: %d delay buffers at the port, latest sink %.1f ps at SS (placement estimate)" \
+        $clock $count $latest]
+}
+detailed_placement
+
 # report the tree before repair
 estimate_parasitics -placement
 report_clock_latency -clock clk -corner slow > $reports/cts_latency.txt

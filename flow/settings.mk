@@ -97,6 +97,18 @@ export MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 40
 
+# Each clock is delayed at its port while its latest sink, as the placement estimates it at SS,
+# stays within its figure here: 350 ps, the common figure, less 5 ps of margin, plus what the
+# estimate runs over the routed tree (20 ps for clk, whose long wires it overrates, and none for
+# pclk). A delay buffer adds about 14 ps.
+export CLOCK_LATEST_TARGET = clk 365 pclk 345
+export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+
+# The neighbours' clock arrival at their port registers, which their trees are built to at SS,
+# and what such a tree gives at FF (the plan's clock budget)
+export NEIGHBOUR_ARRIVAL_SLOW = 350
+export NEIGHBOUR_ARRIVAL_FAST = 205
+
 # timing repair after the tree
 export SETUP_MARGIN = 10
 export SLEW_MARGIN = 10

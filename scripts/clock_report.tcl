@@ -116,7 +116,7 @@ proc arrival {pin scene} {
 set corners {slow fast}
 set lines {}
 set failures {}
-set all [dict create slow {} fast {}]
+set all [dict create clk {slow {} fast {}} pclk {slow {} fast {}}]
 dict for {group pins} $groups {
     set row [list $group [llength $pins]]
     foreach corner $corners {
@@ -128,7 +128,8 @@ dict for {group pins} $groups {
                 continue
             }
             lappend times $time
-            if {![string match "pclk*" $group]} { dict lappend all $corner $time }
+            set clock [expr {[string match "pclk*" $group] ? "pclk" : "clk"}]
+            dict with all $clock { lappend $corner $time }
         }
         if {![llength $times]} {
             lappend row - -
@@ -204,18 +205,20 @@ foreach row [lsort -index 0 $lines] {
     puts $out $text
 }
 set summary {}
-foreach corner $corners {
-    set times [dict get $all $corner]
-    if {![llength $times]} continue
-    set high [tcl::mathfunc::max {*}$times]
-    set low [tcl::mathfunc::min {*}$times]
-    lappend summary [format "clk at %s: insertion %.1f ps, skew %.1f ps over %d sinks" $corner $high \
-        [expr {$high - $low}] [llength $times]]
-    if {$corner eq "slow" && $high > $insertion_limit} {
-        lappend failures [list insertion [format "%.1f ps over %.0f ps" $high $insertion_limit]]
-    }
-    if {$corner eq "slow" && $high - $low > $skew_limit} {
-        lappend failures [list skew [format "%.1f ps over %.0f ps" [expr {$high - $low}] $skew_limit]]
+foreach clock {clk pclk} {
+    foreach corner $corners {
+        set times [dict get $all $clock $corner]
+        if {![llength $times]} continue
+        set high [tcl::mathfunc::max {*}$times]
+        set low [tcl::mathfunc::min {*}$times]
+        lappend summary [format "%s at %s: insertion %.1f ps, skew %.1f ps over %d sinks" $clock $corner $high \
+            [expr {$high - $low}] [llength $times]]
+        if {$corner eq "slow" && $high > $insertion_limit} {
+            lappend failures [list insertion [format "%s %.1f ps over %.0f ps" $clock $high $insertion_limit]]
+        }
+        if {$corner eq "slow" && $high - $low > $skew_limit} {
+            lappend failures [list skew [format "%s %.1f ps over %.0f ps" $clock [expr {$high - $low}] $skew_limit]]
+        }
     }
 }
 lappend summary [format "hold cells %.1f um2, %.2f%% of %.1f um2 of cells" $hold_total $hold_share $cell_area]
