@@ -1,0 +1,2 @@
+# a core narrower than the frozen outline
+export CORE_WIDTH = 116.640
