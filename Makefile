@@ -155,14 +155,14 @@ $(STAMPS)/views.sum: FORCE $(FLOW_DIR)/final.odb
 	@$(STAMP) $@ flow/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/final.def -- \
 	    $(call values,LIB_FILES FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES PLATFORM_DIR)
 
-$(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum
+$(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=slow $(call layout_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_slow.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
 	VIEW_CORNER=fast $(call layout_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_fast.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
 	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS_DIR)/
-	cp $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEWS_DIR)/
+	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 
 # every stage from the RTL to the GDS, the hand-off views and the picture of the routed layout
@@ -173,7 +173,7 @@ all: gds views routed-picture
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-cases reset-sim reset-sim-cases
-signoff: gds
+signoff: all
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	    exit $$status

@@ -39,6 +39,9 @@ source $::env(SET_RC_TCL)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/rcs_$corner.spef
 
+# Time on the extracted wires, which reach the timer only through the SPEF.
+read_spef $views/rcs_$corner.spef
+
 # write the timing model of this corner, and the abstract once
 write_timing_model -library_name rcs_$corner $views/rcs_$corner.lib
 if {$corner eq "slow"} {
