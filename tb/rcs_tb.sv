@@ -1033,6 +1033,30 @@ module rcs_tb;
     last_counter_read[which] = value;
   endtask
 
+  // Read CMP_COUNT and ERR_COUNT until the block has counted every token sampled. When every
+  // lane feeds one bank, the ports' FIFOs hold tokens long after the bench sees the block
+  // quiet, and a later token of another port may overtake them.
+  task automatic wait_counted(int limit = 400);
+    bit [31:0] value;
+    bit        refused;
+    longint    counted = 0;
+    longint    due = model.err_count;
+    int        reads = 0;
+    while (1) begin
+      read_register(REG_ERR_COUNT, value, refused);
+      counted += value;
+      read_register(REG_CMP_COUNT, value, refused);
+      reads++;
+      if (counted >= due && value == model.cmp_count) break;
+      if (reads >= limit) begin
+        fail($sformatf("CMP_COUNT %0d and %0d errors counted after %0d reads, expected %0d and %0d",
+                       value, counted, reads, model.cmp_count, due));
+        break;
+      end
+    end
+    if (counted > due) fail($sformatf("%0d errors counted, expected %0d", counted, due));
+  endtask
+
   task automatic check_errors();
     check_register(REG_ERR_FLAGS);
     check_register(REG_ERR_COUNT);
@@ -1531,6 +1555,101 @@ module rcs_tb;
     foreach (parents[i]) wait_released(parents[i], 20000);
   endtask
 
+  // draw one port from each group, or three ports with bit 2 set
+  function automatic bit [15:0] wave_bitmap(bit high_only);
+    bit [15:0] bitmap = 0;
+    if (!high_only) begin
+      for (int group = 0; group < 4; group++) bitmap[4 * group + rng.below(4)] = 1'b1;
+      return bitmap;
+    end
+    bitmap[4 + rng.below(4)] = 1'b1;
+    bitmap[12 + rng.below(4)] = 1'b1;
+    while ($countones(bitmap) < 3) bitmap[(rng.chance(50) ? 4 : 12) + rng.below(4)] = 1'b1;
+    return bitmap;
+  endfunction
+
+  // Send the held children of one child bank in waves of one token per lane. A run of two to
+  // four back-to-back waves meets an empty conflict queue with four lanes at once and then
+  // fills it, so that lanes wait for room, and the pause after it lets the bank drain. Every
+  // third child with two ports of bit 2 gets a second token from one of them while another of
+  // its ports is held back, so the repeat must find its bit clear whatever the order between
+  // ports.
+  task automatic hammer_waves(int bank, output int tokens, output int repeats);
+    bit [10:0] stream [PORTS][$];
+    bit [10:0] late_child [$];
+    int        late_port [$];
+    int        next_port [4];
+    int        candidates = 0;
+    int        run_left = 0;
+    int        run_tokens = 0;
+    longint    at;
+    tokens = 0;
+    repeats = 0;
+
+    // build each port's stream
+    foreach (held_q[i]) begin
+      bit [10:0] handle = held_q[i];
+      bit [15:0] bitmap = model.child_bitmap[handle];
+      int        high [$];
+      int        others [$];
+      int        repeated;
+      int        held;
+      if (handle[2:0] != bank || !model.child_live[handle]) continue;
+      for (int port = 0; port < PORTS; port++) if (bitmap[port] && port[2]) high.push_back(port);
+      if (high.size() >= 2) candidates++;
+      if (high.size() < 2 || candidates % 3 != 1) begin
+        for (int port = 0; port < PORTS; port++) if (bitmap[port]) stream[port].push_back(handle);
+        continue;
+      end
+      repeated = high[rng.below(high.size())];
+      for (int port = 0; port < PORTS; port++) if (bitmap[port] && port != repeated) others.push_back(port);
+      held = others[rng.below(others.size())];
+      for (int port = 0; port < PORTS; port++) begin
+        if (!bitmap[port] || port == held) continue;
+        stream[port].push_back(handle);
+        if (port == repeated) stream[port].push_back(handle);
+      end
+      late_child.push_back(handle);
+      late_port.push_back(held);
+      repeats++;
+    end
+
+    // send one token per lane in each wave
+    foreach (next_port[group]) next_port[group] = 0;
+    at = edge_count + 4;
+    while (1) begin
+      bit sent = 0;
+      for (int group = 0; group < 4; group++) begin
+        for (int step = 0; step < 4; step++) begin
+          int port = 4 * group + (next_port[group] + step) % 4;
+          if (stream[port].size() == 0) continue;
+          send_token(port, stream[port].pop_front(), at);
+          next_port[group] = (port + 1) % 4;
+          tokens++;
+          sent = 1;
+          break;
+        end
+      end
+      if (!sent) break;
+      run_tokens += 4;
+      if (run_left > 0) begin
+        run_left--;
+        at++;
+      end else begin
+        run_left = rng.range(1, 3);
+        at += 2 * run_tokens + rng.range(0, 8);
+        run_tokens = 0;
+      end
+    end
+    wait_quiet();
+    wait_counted();
+
+    // complete the children with a repeat
+    at = edge_count + 4;
+    foreach (late_child[i]) send_token(late_port[i], late_child[i], at + i);
+    wait_quiet();
+  endtask
+
   task automatic test_hammer();
     int counts [4] = '{63, 62, 33, 63};
     int parents [$];
@@ -1595,6 +1714,32 @@ module rcs_tb;
       wait_quiet();
       $display("hammer: %0d tokens into child bank %0d", count, bank);
     end
+    void'(release_held(8'hFF, HANDLES));
+    wait_quiet();
+
+    $display("hammer: waves into each child bank while lanes wait for conflict-queue room");
+    parents.delete();
+    for (int i = 0; i < 240; i++) begin
+      bit [15:0] bitmaps [$];
+      int        parent = pick_parent(-1);
+      bitmaps.push_back(wave_bitmap(rng.chance(50)));
+      bitmaps.push_back(wave_bitmap(rng.chance(50)));
+      queue_parent(parent, bitmaps, 0, 100);
+      parents.push_back(parent);
+    end
+    foreach (parents[i]) wait_children(parents[i], 2);
+    wait_edges(10);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int tokens;
+      int repeats;
+      hammer_waves(bank, tokens, repeats);
+      $display("hammer: %0d tokens in waves into child bank %0d, %0d children with a repeat",
+               tokens, bank, repeats);
+    end
+    foreach (parents[i]) wait_released(parents[i]);
+    check_errors();
+    check_register(REG_CMP_COUNT);
+    check_free_counts();
     void'(release_held(8'hFF, HANDLES));
     wait_quiet();
 
