@@ -158,6 +158,8 @@ module rcs_tb;
   bit [10:0]   children_of [HANDLES][$];
   bit [10:0]   held_q [$];
   bit          hold_request_in_reset;
+  request_t    reset_request;
+  bit          drop_request_at_entry;
   bit          reuse_armed [HANDLES];
   request_t    reuse_request [HANDLES];
   longint      reuse_release_edge [HANDLES];
@@ -366,6 +368,14 @@ module rcs_tb;
         reset_entered = 1;
         reset_enter_edge = edge_count;
         reset_enter_time = $realtime;
+
+        // drop a request that was taken at this edge
+        if (drop_request_at_entry && presenting) begin
+          presenting = 0;
+          parent_used[presented.data[63:53]] = 0;
+          parents_used--;
+          stale_parent.push_back(presented.data[63:53]);
+        end
       end
     end else begin
       reset_low_edges = 0;
@@ -516,6 +526,10 @@ module rcs_tb;
     stale_port.delete();
     stale_parent = recent_parent;
     recent_parent.delete();
+
+    // probe the parent of a request that may have been taken at this edge
+    if (presenting && presented.data[52:47] != 0) stale_parent.push_back(presented.data[63:53]);
+
     for (int h = 0; h < HANDLES; h++) begin
       if (model.child_live[h] && !model.child_bad[h] && stale_child.size() < 64) begin
         for (int port = 0; port < PORTS; port++)
@@ -547,12 +561,11 @@ module rcs_tb;
     end
     parents_used = 0;
     if (hold_request_in_reset) begin
-      presented.data = request_word(11'd0, 6'd1, 3'd2, 12'h5A5, 16'h0, 16'h0001);
-      presented.complete = 1;
+      presented = reset_request;
       presenting = 1;
-      parent_used[0] = 1;
+      parent_used[reset_request.data[63:53]] = 1;
       parents_used = 1;
-      children_of[0].delete();
+      children_of[reset_request.data[63:53]].delete();
     end
   endfunction
 
@@ -1166,6 +1179,7 @@ module rcs_tb;
     open_left = 0;
     parents_used = 0;
     hold_request_in_reset = 0;
+    drop_request_at_entry = 0;
     handshakes = 0;
     ready_watch = 0;
     ready_low_seen = 0;
@@ -2016,8 +2030,9 @@ module rcs_tb;
   endfunction
 
   // After a core reset every entry is invalid. Send tokens to children and children to parents
-  // that were live before it, or to every handle, and expect only errors 2 and 5.
-  task automatic probe_stale_entries(bit every_child, bit every_parent);
+  // that were live or created just before it, or to every handle of the given banks, and
+  // expect only errors 2 and 5.
+  task automatic probe_stale_entries(bit every_child, bit [7:0] parent_banks);
     int        tokens = 0;
     int        orphans = 0;
     longint    at;
@@ -2040,10 +2055,7 @@ module rcs_tb;
     end
     wait_quiet();
     check_errors();
-    if (every_parent) begin
-      stale_parent.delete();
-      for (int h = 0; h < HANDLES; h++) stale_parent.push_back(h);
-    end
+    for (int h = 0; h < HANDLES; h++) if (parent_banks[h % BANKS]) stale_parent.push_back(h);
     foreach (stale_parent[i]) begin
       bit [10:0] parent = stale_parent[i];
       if (parent_used[parent] || model.parent_live[parent]) continue;
@@ -2085,7 +2097,79 @@ module rcs_tb;
     requests_enabled = 0;
     parent_bank = -1;
     wait_running();
-    probe_stale_entries(1, 0);
+    probe_stale_entries(1, 8'h00);
+  endtask
+
+  // Reset the core while one request per cycle creates a parent of two full-bitmap children
+  // in one parent bank, with the last handshake lead edges before the core enters reset. At
+  // lead 0 the request is still presented at that edge, so the block takes it as it enters
+  // reset. After the sweep every child and every parent of that bank must be free, and the
+  // parents of the last requests, created again, must count and release as fresh entries.
+  task automatic core_reset_behind_request(int lead, real phase, int bank, int cycles);
+    bit [10:0] again [$];
+    int        fresh [$];
+    parent_bank = bank;
+    count_min = 2;
+    count_max = 2;
+    pair_percent = 100;
+    zero_first_percent = 0;
+    bitmap_percent = 100;
+    single_port = 0;
+    request_gap_percent = 0;
+    token_gap_percent = 0;
+    fabric_delay_max = 0;
+    release_mode = READY_ALWAYS;
+    requests_enabled = 1;
+    wait_edges(rng.range(30, 60));
+
+    // present one more request into the reset at lead 0
+    if (lead == 0) begin
+      int parent = pick_parent(bank);
+      reset_request.data = request_word(parent, 6'd2, rng.next(), rng.next(), 16'hFFFF, 16'hFFFF);
+      reset_request.complete = 1;
+      hold_request_in_reset = 1;
+      drop_request_at_entry = 1;
+    end
+
+    // stop the stream lead edges before the core enters reset
+    @(cycle_done);
+    if (lead > 0) begin
+      requests_enabled = 0;
+      repeat (lead - 1) @(cycle_done);
+    end
+    #(phase * period_ns);
+    rst_n = 1'b0;
+    requests_enabled = 0;
+    repeat (cycles) @(cycle_done);
+    #(phase * period_ns);
+    rst_n = 1'b1;
+    hold_request_in_reset = 0;
+    drop_request_at_entry = 0;
+    parent_bank = -1;
+    bitmap_percent = 30;
+    wait_running();
+    $display("core_reset: last request %0d edges before the core entered reset at edge %0d, parent bank %0d",
+             lead, reset_enter_edge, bank);
+
+    again = stale_parent;
+    probe_stale_entries(1, 8'h1 << bank);
+
+    // create the parents of the last requests again
+    foreach (again[i]) begin
+      bit [15:0] bitmaps [$];
+      int        parent = again[i];
+      if (parent_used[parent]) continue;
+      parent_used[parent] = 1;
+      parents_used++;
+      repeat (rng.range(1, 3)) bitmaps.push_back(rng.bitmap(30));
+      queue_parent(parent, bitmaps, 1, 50);
+      fresh.push_back(parent);
+    end
+    foreach (fresh[i]) wait_released(fresh[i]);
+    wait_quiet();
+    check_credits_home();
+    check_all_registers();
+    $display("core_reset: %0d parents created again and released", fresh.size());
   endtask
 
   task automatic core_reset_mid_traffic(int cycles, real phase, bit full_rate);
@@ -2114,6 +2198,8 @@ module rcs_tb;
     $display("core_reset: at reset %0d releases due, %0d live children, presenting %0d",
              model.releases_due, model.children_live, presenting);
     if (model.releases_due == 0 || !presenting) warn("reset came with no release or request pending");
+    reset_request.data = request_word(11'd0, 6'd1, 3'd2, 12'h5A5, 16'h0, 16'h0001);
+    reset_request.complete = 1;
     hold_request_in_reset = 1;
     release_mode = READY_RANDOM;
     requests_enabled = 0;
@@ -2145,7 +2231,7 @@ module rcs_tb;
     wait_quiet();
     check_credits_home();
     check_all_registers();
-    probe_stale_entries(1, cycles == 3);
+    probe_stale_entries(1, cycles == 3 ? 8'hFF : 8'h00);
 
     // Stream requests for 400 edges. Without backpressure rep_ready stays high, so any
     // resource lost over the reset shows here.
@@ -2265,6 +2351,10 @@ module rcs_tb;
 
     $display("core_reset: resets while each parent bank takes creates");
     for (int bank = 0; bank < BANKS; bank++) core_reset_during_creates(bank);
+
+    $display("core_reset: resets with the last request 0 to 3 edges before the core enters reset");
+    for (int trial = 0; trial < 8; trial++)
+      core_reset_behind_request(trial % 4, 0.12 + 0.11 * trial, (3 * trial + 1) % BANKS, 2 + trial % 3);
     single_port = 0;
     count_max = 8;
     zero_first_percent = 5;
