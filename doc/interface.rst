@@ -475,7 +475,11 @@ core register is cleared. After the reset the block writes every child and paren
 entry invalid with good parity, all sixteen banks at once in 128 cycles. Only
 then is it running: STATUS[0] rises, the credits return and ``rep_ready`` may rise.
 No port accepts a transfer from the moment the core enters reset until it is
-running. A core reset alone leaves the APB side running.
+running. The edge at which the core enters reset is the last at which transfers
+take place, because the handshakes of the cycle before it are still high. A
+request or token taken at that edge is forgotten by the reset like every other,
+and a release handed over at that edge counts. A core reset alone leaves the APB
+side running.
 
 While ``rst_n`` is low the neighbours must do the following, because a core reset
 forgets every child and parent:
