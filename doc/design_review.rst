@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again by a second reading of the plan and the
-requirements. Each row gives a failing case that they showed, its severity, the
-fix taken into the specification, and the bench run or layout run that covers it.
+requirements. Rows S6 and S7 come from a reading of the signed-off block before
+hand-off. Each row gives a failing case that was shown, its severity, the fix
+taken into the specification, and the bench run or layout run that covers it.
 Bench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -101,3 +102,8 @@ Bench runs are named by their ``+test`` value.
      - minor
      - Each bank holds one create register. The intake no longer reads create room, and ``rep_ready`` reserves handles only.
      - Assertion ``a_create_free`` in both banks, in every run; before the change, an occupancy assertion held in all twelve runs and failed at once when set to allow no create (run 08)
+   * - S7
+     - The ports count from this block's mean register arrival (279 ps for ``clk`` and 97 ps for ``pclk`` at SS), while the neighbours build their trees to 350 ps. Against a neighbour at 350 ps (205 ps at FF), output hold missed by 161 ps on the APB outputs at SS and by 6 ps on ``rel_`` at FF, on run 07's layout.
+     - serious
+     - Delay buffers at the ``clk`` and ``pclk`` pins bring each tree's latest sink within 350 ps of the pin, close to it (mean arrivals 306 and 309 ps at SS). No budget or port register changes.
+     - ``make port-window`` on the routed layout, both modes at SS and FF, with the outside clock at this block's earliest and mean arrivals and at the neighbours' (run 08)

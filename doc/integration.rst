@@ -6,14 +6,17 @@ its completion ports on the west edge, replication on the north edge, buffer
 release on the east edge, and clocks, resets, APB and scan on the south edge.
 This note tells you what the slice top needs to place it, feed it, clock it and
 time it without retiming any port. The ports, formats and protocols are in the
-interface document.
+interface document. Figures are from run 08, release 1.0. Figures on paths
+through the SRAMs, the macros' power and the IR drop rest on the macro's
+abstract, typical-only model and are estimates.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the
-routed database. Each timing model is written in a session with only its own
-corner loaded, and from the constraints without their port drivers, because a
+routed database, and ``make signoff`` builds them too. Each timing model is
+written in a session with only its own corner loaded, on the wires extracted in
+that session, and from the constraints without their port drivers, because a
 model would otherwise count the driver of the clock port into every arc.
 
 .. list-table::
@@ -22,6 +25,8 @@ model would otherwise count the driver of the clock port into every arc.
 
    * - File
      - Contents
+   * - ``final.odb``
+     - Routed database, filled
    * - ``rcs.lef``
      - Abstract: outline, pins and obstructions
    * - ``final.gds``
@@ -33,10 +38,8 @@ model would otherwise count the driver of the clock port into every arc.
    * - ``rcs_slow.spef``, ``rcs_fast.spef``
      - Extracted parasitics (ASAP7 has one set of RC rules for both corners)
    * - ``rcs_func.sdc``, ``rcs_shift.sdc``
-     - The block's constraints in each mode
-
-Timing figures through the SRAMs rest on the macro's typical-only Liberty and
-are estimates.
+     - The block's constraints in each mode, and ``rcs_func_undriven.sdc``, the
+       functional constraints without port drivers that the models come from
 
 Placement and pins
 ------------------
@@ -72,12 +75,81 @@ route over the block on those layers only with supply straps.
 Clocks and port timing
 ----------------------
 
-The ports are timed from the mean clock arrival at the block's registers, so
-the neighbours, built to the same insertion delay, need no skew budget. At SS
-the mean arrival of ``clk`` is 280 ps from the ``clk`` pin, the insertion delay
-to any register or macro clock pin is at most 314 ps, and the skew is 27 ps.
+The block's trees are built toward the figure that the egress schedulers and
+the buffer manager build to, 350 ps at SS, so that their port registers and
+this block's see nearly the same edge. Delay buffers at the ``clk`` and
+``pclk`` pins hold each tree's latest sink under 350 ps.
 
-.. list-table::
+.. list-table:: Clock arrivals at this block's registers, from the clock pin
+   :header-rows: 1
+
+   * - Clock
+     - Mean at SS (ps)
+     - Latest at SS (ps)
+     - Skew at SS (ps)
+     - Mean at FF (ps)
+     - Latest at FF (ps)
+   * - ``clk``
+     - 305.7
+     - 341.6
+     - 20.2
+     - 178.5
+     - 198.8
+   * - ``pclk``
+     - 309.0
+     - 330.9
+     - 1.1
+     - 172.4
+     - 184.1
+
+The mean is midway between early and late arrival at the flops, which is what
+the port budgets count from. The latest and the skew are late arrivals with
+the 5% derate, over every flop and macro clock pin.
+
+The ports tolerate a neighbour whose clock reaches its port registers anywhere
+in the windows below. Build the neighbours' trees inside them and no port needs
+a skew budget. A neighbour tree of 350 ps at SS arrives at about 205 ps at FF,
+by the ratio of this block's own tree (the plan, section Neighbour clock
+arrivals).
+
+.. list-table:: Outside clock arrivals that the ports tolerate
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Interface
+     - Clock
+     - SS (ps)
+     - FF (ps)
+   * - ``cmp_``
+     - ``clk``
+     - 245.4 to 405.1
+     - 154.9 to 222.0
+   * - ``rep_``
+     - ``clk``
+     - 229.3 to 388.3
+     - 147.8 to 217.8
+   * - ``rel_``
+     - ``clk``
+     - 223.2 to 387.1
+     - 144.3 to 214.5
+   * - ``apb_``
+     - ``pclk``
+     - 252.9 to 383.3
+     - 151.1 to 207.0
+   * - ``scan_`` in shift
+     - ``clk``
+     - 238.1 to 398.1
+     - 148.6 to 220.3
+   * - ``scan_`` in shift
+     - ``pclk``
+     - 235.7 to 408.1
+     - 142.2 to 218.9
+
+The narrowest point is the APB outputs at FF, where a ``pclk`` tree later than
+207.0 ps at the APB master's registers misses output hold. The windows hold
+with the port budgets below, which you must keep.
+
+.. list-table:: Port budgets
    :header-rows: 1
    :widths: 40 20 40
 
@@ -96,10 +168,61 @@ to any register or macro clock pin is at most 314 ps, and the skew is 27 ps.
    * - ``apb_*`` on ``pclk``
      - 4 ns
      - APB registers
+   * - ``scan_*`` in shift, at 10 ns
+     - 4 ns
+     - First and last register of each chain
 
 ``pclk`` is asynchronous to ``clk``. ``rst_n`` and ``presetn`` are asynchronous
 and are synchronized inside, so they need no timing beyond a bound of one core
 period.
+
+Clock report
+------------
+
+``make clock-report`` gives insertion, skew and hold cells by sink group. The
+release run's report is in its run record. In summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Insertion FF (ps)
+     - Hold cells (um2)
+   * - 40 SRAM clock pins
+     - 341.6
+     - 6.3
+     - 192.9
+     - 86.3
+   * - Free flops of the four completion groups (2,900)
+     - 328.8 to 330.4
+     - 8.5
+     - 194.8
+     - 31.5
+   * - Flops behind the eight child bank gates (8 x 349)
+     - 328.9 to 340.8
+     - 10.5
+     - 197.9
+     - 32.7
+   * - Flops behind the eight parent bank gates (8 x 264)
+     - 328.2 to 337.9
+     - 5.5
+     - 198.8
+     - 20.0
+   * - Other free ``clk`` flops (APB core side, intake, crossbars, release, reset)
+     - 324.8 to 333.9
+     - 12.4
+     - 194.4
+     - 18.5
+   * - ``pclk`` flops (63)
+     - 330.9
+     - 1.1
+     - 184.1
+     - 0.6
+
+Over all 8,333 ``clk`` sinks the insertion is 341.6 ps and the skew 20.2 ps at
+SS. Hold cells take 255.8 um2, 3.6% of the cell area.
 
 Resets
 ------
@@ -108,24 +231,72 @@ Resets
 must clear their credits and drop the completions they owe, ingress must drop a
 request in progress and take back every parent handle, the buffer manager must
 take back every buffer that the block held, and the fabric copies of the block's
-children must be flushed. After ``rst_n`` rises the block sweeps its tables for
-about 130 cycles before it returns credits and raises ``rep_ready``. The
-interface document, section Resets, gives every case.
+children must be flushed. The edge at which the core enters reset, two ``clk``
+edges after ``rst_n`` falls, is the last at which transfers take place: a
+request or token taken there is forgotten, and a release handed over there
+counts. After ``rst_n`` rises the block sweeps its tables for about 130 cycles
+before it returns credits and raises ``rep_ready``.
+
+``presetn`` resets the APB side alone. While it is low ``apb_pready`` is low and
+an access in progress is dropped, and the core goes on. A core reset alone
+leaves the APB side running, and an access that meets it ends with
+``apb_pslverr``. The interface document, section Resets, gives every case.
 
 Power
 -----
 
 VDD and VSS come in on M9 straps 1.9 um wide across the whole block. The static
-drop was signed off with feed points under bumps at a pitch of 43.2 um for each
-rail, and came to 1.70% of the 0.7 V supply at 176 mW (60 mW of it the macros'
-3 mW each). That is this block's share of the 2.5% limit. The chip grid above
-the block adds its own drop, so give the block feed points at that pitch or
-closer.
+drop was signed off with the supplies fed from a flip-chip bump array with
+43.2 um between bumps of one rail, VSS rows half a pitch north of VDD rows and
+5.4 um east, each bump a 16 um pad that lands on the two M9 straps of its net
+beside it at five points 4 um apart. Give the block feed points at that pitch
+or closer.
+
+.. list-table:: Power and drop at TT (0.7 V) on the workload run
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Total power
+     - 175.2 mW
+   * - Cells
+     - 15.6 mW (internal, switching and leakage)
+   * - SRAM macros, 20
+     - 159.6 mW, 7.98 mW each: 4.98 mW from the macro's typical Liberty on
+       the workload, and the specification's 3 mW, which sign-off adds on top
+   * - Static drop, VDD
+     - 1.71% (12.0 mV), worst under parent macro 2
+   * - Static drop, VSS
+     - 1.35% (9.5 mV), worst under parent macro 3
+
+The drop takes 7.98 mW in each macro, more than the specification's 3 mW, so it
+is the larger of the two readings. It is this block's share of the 2.5% limit,
+and the chip grid above the block adds its own.
 
 Test
 ----
 
-The block has 24 scan chains of at most 408 registers: chains 0 to 22 on
-``clk`` and chain 23 on ``pclk``. Shift both clocks at 10 ns with ``scan_en``
-high. The scan outputs are held low while ``scan_en`` is low. Apply both
-resets after a scan shift before functional use.
+The block has 24 scan chains of at most 361 registers: chains 0 to 22 on
+``clk`` and chain 23 on ``pclk`` (63 registers). Shift both clocks at 10 ns with
+``scan_en`` high. The chains invert data wherever the scan cells do, and the
+scan outputs are held low while ``scan_en`` is low. A shift leaves every
+register random and the tables untouched, so apply both resets after a scan
+shift before functional use. The reset sweeps the tables again.
+
+What was run and what was not
+-----------------------------
+
+The release run covers sign-off's checks of the bench, coverage and mutants,
+equivalence, crossings, timing in both modes at SS and FF, the power grid, IR
+drop, DRC and LVS of the merged GDS, and the project's scripts: the floorplan
+and scan check, scan shift through every chain, the four-state reset
+simulation on the RTL and on the synthesized and placed netlists, the clock
+report, the port window and the Vt mix.
+
+No tool read back the abstract LEF, the two timing models or the SPEF files, so
+they are checked only by the session that wrote them. The SRAM macros have no
+layout, so the GDS holds them as empty cells and neither DRC nor LVS looks
+inside them. The drop is static, and the power comes from a simulation without
+cell delays, which leaves out glitches. Flat timing of the block inside the
+slice top has not been run; a top built from the timing models should leave a
+few ps of hold margin at the ports.

@@ -57,15 +57,18 @@ constraints and the settings it uses. Each stage saves its database under
    * - ``make routed-picture``
      - ``build/flow/rcs_routed.png``, 800 pixels wide
    * - ``make all``
-     - Every stage from the RTL to the GDS and the routed picture
+     - Every stage from the RTL to the GDS, the hand-off views and the routed picture
    * - ``make clock-report``
      - Insertion delay, skew and hold cell area by sink group at SS and FF
        (``reports/clock_report.txt``)
    * - ``make vt-mix``
      - Share of each threshold voltage in the routed layout
+   * - ``make port-window``
+     - Port timing of each interface against the neighbours' clock arrivals, in
+       both modes at SS and FF (``reports/port_window/``)
    * - ``make report-cases``
-     - The clock report and the Vt mix on bad inputs from ``tests/cases/``, each
-       of which must fail
+     - The clock report, the port window and the Vt mix on bad inputs from
+       ``tests/cases/``, each of which must fail
    * - ``make signoff-timing``
      - Sign-off's slack, electrical and clock checks on the routed layout
        (``build/signoff/timing``)
@@ -426,6 +429,15 @@ the port strip as from the east strip and as far from the north end as from the
 south end. The ``clk`` pin lies under the strip at the south edge, and the
 builder puts one repeater on the 96 um from the pin to the root.
 
+After the tree is built, delay buffers (``BUFx4f``, about 14 ps each at SS) are
+added at the ``clk`` and ``pclk`` pins, one at a time, while the latest sink of
+that clock, as the placement estimates it at SS, stays within its figure in
+``CLOCK_LATEST_TARGET``. The figures stand for 350 ps, the insertion that the
+neighbours build to, less 5 ps of margin, plus what the estimate runs over the
+routed tree: 20 ps for ``clk``, whose long wires it overrates, and none for
+``pclk``. In run 08 ``clk`` took two buffers and ``pclk`` thirteen. The plan,
+section Neighbour clock arrivals, gives the reason.
+
 Each macro gets a leaf buffer of its own (``BUFx4f``) in its pin halo, level
 with its clock pins, that drives both ``rclk`` and ``wclk``.
 Both the root and the macro buffers are placed before the tree, kept
@@ -509,6 +521,16 @@ overflow, or the stage stops, so detailed routing never starts on an
 overflowing route. Timing is repaired once more on the global routes, and the
 changed nets are routed again before the stage ends.
 
+Before global routing, an M5 obstruction covers the pin column of each macro
+whose pins face west (the FIFO, child B and parent B columns), 0.1 um to each
+side of the pin edge. A pin that the router reaches from an M5 track above gets
+an M4 patch that runs into the macro's own M4 supply stripe, 24 nm beyond the
+pin. Along a column where the router chose that access it left 611 spacing
+faults (run 08), while the mirrored macros, whose pin column lies under an M5
+strap of their grid, routed clean. With the obstruction every pin is reached on
+M4 from the halo. The final stage removes the obstructions, which serve the
+router alone.
+
 The detailed router runs with a time limit of an hour and leaves its markers in
 ``build/flow/reports/route_drc.rpt``. The stage fails if any marker is left,
 and so do the routed repair and the final check. Read the report's places
@@ -531,9 +553,11 @@ layout. ``flow/picture.tcl`` and ``flow/palette.py`` draw
 ``make views`` runs ``flow/views.tcl`` once for each corner, each in a session
 with only that corner's libraries, since a session with both would give the
 fast model the slow clock-to-output. It extracts the routed wires, writes the
-SPEF and the timing model from the constraints without their port drivers, and
-at the slow corner writes the abstract LEF. The integration notes list the
-views.
+SPEF and reads it back, since the timer sees extracted wires only through a
+SPEF, and writes the timing model from the constraints without their port
+drivers. At the slow corner it also writes the abstract LEF. The target then
+copies the routed database, DEF, netlist, GDS and the constraints of both modes
+beside them. The integration notes list the views.
 
 Checks
 ------
@@ -582,25 +606,43 @@ tracks, and a supply pin that is not on its net or a grid that is not whole.
 Cells are not yet on their rows after global placement, so the grid is judged
 alone there, and with the cells after detailed placement.
 
-Two checks of the routed layout measure what sign-off does not.
+Three checks of the routed layout measure what sign-off does not.
 ``scripts/clock_report.tcl`` reads ``final.def``, extracts its wires and times
-it at SS and FF. It sorts the ``clk`` sinks into groups: the free flops of each
-unit, the flops behind each bank's clock gate and the 40 macro clock pins. For
+it at SS and FF. It sorts the sinks into groups: the free flops of each unit,
+the flops behind each bank's clock gate, the 40 macro clock pins and the
+``pclk`` flops. For
 each group it gives the latest arrival (the insertion delay) and the spread of
 arrivals (the skew) at both corners, and the area of the hold cells that feed
 the group's inputs, through any further buffers. Hold cells are the delay cells
 and the buffers that hold repair names. The report fails when an insertion
-delay at SS is over 350 ps, the skew at SS is over 80 ps, the hold cells reach
+delay of either clock at SS is over 350 ps, the skew of either clock at SS is
+over 80 ps, the hold cells reach
 10% of the cell area, or a sink has no clock arrival. ``scripts/vt_mix`` counts
 the cells of each threshold voltage in ``final.def``, taps and fill aside, and
 fails when SLVT cells are over 28% of them or a flop, clock gate or clock
 buffer is not LVT.
 
-``make report-cases`` runs both on the bad inputs in ``tests/cases/clock_report``
-and ``tests/cases/vt_mix``. The clock case puts six more buffers ahead of one
-macro's clock pins; the Vt case is a small DEF with half its cells SLVT, a
-scan flop and a clock buffer among them. Each must fail on the checks that it
-names.
+``scripts/port_window.tcl`` (``make port-window``) times the ports of the routed
+layout against the neighbours' clocks, in one session for each mode and corner
+with only that corner's libraries. It reads the mode's constraints with every
+port delay moved onto an outside clock of the same period and uncertainty,
+whose latency stands for the neighbour's clock arrival at its port registers.
+For each interface (``cmp_``, ``rep_``, ``rel_`` and ``apb_`` in ``func``,
+``scan_`` on each clock in ``shift``) it gives the worst input and output setup
+and hold slack with the outside clock at this block's earliest register
+arrival, at its mean arrival and at the neighbour's (``NEIGHBOUR_ARRIVAL_SLOW``,
+350 ps, and ``NEIGHBOUR_ARRIVAL_FAST``, 205 ps). Slack moves one for one with
+the outside arrival, so it also prints the window of arrivals that each
+interface tolerates. It fails on any negative slack. The reports are in
+``build/flow/reports/port_window/``.
+
+``make report-cases`` runs the three on the bad inputs in
+``tests/cases/clock_report``, ``tests/cases/port_window`` and
+``tests/cases/vt_mix``. The clock case puts six more buffers ahead of one
+macro's clock pins. The port window cases put the neighbour at 240 ps at FF and
+at 460 ps at SS, beyond every core interface's window. The Vt case is a small
+DEF with half its cells SLVT, a scan flop and a clock buffer among them. Each
+must fail on the checks that it names.
 
 Results
 -------

@@ -458,12 +458,72 @@ these paths is a few buffers. The hold budget at the ports is the clock's
 arrival at the register less the mean arrival, which the tree keeps within its
 skew.
 
+Neighbour clock arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The egress schedulers and the buffer manager build their trees to 350 ps at SS,
+the requirements' insertion cap, and their port registers see the clock then. A
+neighbour that launches later than this block's registers takes the difference
+from input setup, and one that captures later takes it from output hold. The
+budgets above count from this block's own mean arrival, so the tree is built
+toward the same figure: each clock is delayed at its pin while its latest sink
+stays within 350 ps. What remains between the neighbours' figure and this
+block's mean arrival must fit in the slack of every port path.
+
+At FF a tree built to 350 ps at SS arrives earlier. This block's own tree gives
+the ratio. Its registers' mean arrival of ``clk`` is 305.7 ps at SS and 178.5 ps
+at FF (run 08), a ratio of 0.584, so a 350 ps tree arrives at 204.4 ps at FF.
+Port hold at FF is timed against 205 ps, the later edge being the harder case
+for output hold, which binds there.
+
+.. list-table:: Outside clock arrivals that every port tolerates (run 08)
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Interface
+     - Clock
+     - SS (ps)
+     - FF (ps)
+   * - ``cmp_``
+     - ``clk``
+     - 245.4 to 405.1
+     - 154.9 to 222.0
+   * - ``rep_``
+     - ``clk``
+     - 229.3 to 388.3
+     - 147.8 to 217.8
+   * - ``rel_``
+     - ``clk``
+     - 223.2 to 387.1
+     - 144.3 to 214.5
+   * - ``apb_``
+     - ``pclk``
+     - 252.9 to 383.3
+     - 151.1 to 207.0
+   * - ``scan_`` (shift)
+     - ``clk``
+     - 238.1 to 398.1
+     - 148.6 to 220.3
+   * - ``scan_`` (shift)
+     - ``pclk``
+     - 235.7 to 408.1
+     - 142.2 to 218.9
+
+Every window holds the neighbours' 350 ps at SS and 205 ps at FF, and this
+block's own earliest and mean register arrivals. The lower end is set by input
+hold or output setup, the upper end by input setup or output hold.
+``make port-window`` times each interface with the outside clock at these
+arrivals and prints the windows.
+
 Clock tree
 ----------
 
 The tree starts at the ``clk`` pin on the south edge, under the center strip,
 and reaches every register and all forty macro clock pins within 350 ps, with
-a skew of at most 80 ps. The farthest sinks lie at the north corners, about
+a skew of at most 80 ps. Delay buffers at the ``clk`` and ``pclk`` pins bring
+each tree's latest sink close to 350 ps, the figure that the neighbours build
+to (section Neighbour clock arrivals). In run 08 the latest sink of ``clk`` is
+at 341.6 ps at SS with a skew of 20.2 ps, and that of ``pclk`` at 330.9 ps. The farthest sinks lie at the north corners, about
 60 um across and 190 um up from the root, so the trunk runs on M5 and above.
 The macros' clock pins are sinks with their real load, one leaf buffer for each
 macro, so that they are balanced with the registers beside them. The sixteen
