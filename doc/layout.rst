@@ -397,7 +397,7 @@ most, to 9,428 scan flops and the 16 clock gates.
 Clock tree
 ----------
 
-The ``clk`` tree is built from the layout of its sinks. It reaches 9,365
+The ``clk`` tree is built from the layout of its sinks. It reaches 8,293
 flops, the 16 bank clock gates and the 40 clock pins of the twenty macros.
 The gates split the flops into a free part and sixteen gated branches.
 
@@ -408,10 +408,10 @@ The gates split the flops into a free part and sixteen gated branches.
      - Count
      - Where
    * - Flops behind the child bank gates
-     - 8 x 388
+     - 8 x 349
      - Child channel, beside each bank's macro pins
    * - Flops behind the parent bank gates
-     - 8 x 359
+     - 8 x 264
      - Parent channel
    * - Free flops
      - 3,389
@@ -673,41 +673,42 @@ check to ``u_cmp_group_3/lane_q[0]``, in 16 stages. The macro's
 clock-to-output alone takes 240 ps with its 10% derate. Clocks are still
 ideal, so the macros' clock arrivals after the tree will move this path.
 
-The routed layout of run 06 (``runs/06-grid-and-ports.rst``) gave the figures
-below. Timing, drop and power are sign-off's, from its own extraction; the
-clock groups and the Vt mix come from ``make clock-report`` and ``make vt-mix``.
-Figures on paths through the SRAMs, and the drop, rest on the macro's
+The routed layout of run 08 (``runs/08-closure.rst``), release 1.0, gave the
+figures below. Timing, drop and power are sign-off's, from its own extraction;
+the clock groups, the port windows and the Vt mix come from
+``make clock-report``, ``make port-window`` and ``make vt-mix``. Figures on
+paths through the SRAMs, the macros' power and the drop rest on the macro's
 typical-only Liberty and are estimates.
 
-.. list-table:: Routed layout, run 06
+.. list-table:: Routed layout, run 08
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Setup WNS, functional mode, SS / FF
-     - +132.3 ps / +309.1 ps (TNS 0)
-   * - Hold WNS, functional mode, FF / SS
-     - +9.2 ps / +27.3 ps
-   * - Setup and hold WNS, shift mode, SS
-     - +410.4 ps / +27.3 ps
+   * - Setup WNS, functional mode, SS / TT / FF
+     - +120.3 ps / +235.1 ps / +298.8 ps (TNS 0)
+   * - Hold WNS, functional mode, FF / TT / SS
+     - +9.4 ps / +17.4 ps / +29.6 ps
+   * - Setup at SS and hold at FF, shift mode
+     - +469.9 ps / +9.5 ps
    * - Global route overflow
      - 0
    * - Router markers, DRC deck markers beyond a stock block's
      - 0, 0
    * - Static drop, VDD / VSS
-     - 1.70% (11.9 mV) / 1.29% (9.0 mV)
+     - 1.71% (12.0 mV) / 1.35% (9.5 mV)
    * - Power of the workload at TT
-     - 176 mW
+     - 175.2 mW, 159.6 mW of it in the macros
    * - Cell area, macros, taps and fill aside
-     - 7,782 um2 (59.5% utilization with taps and macros)
+     - 7,105 um2
    * - Signal wire
-     - 325 mm, on M2 to M7
+     - 298 mm, on M2 to M7
    * - SLVT cells
-     - 794 of 52,754 (1.5%)
+     - 503 of 48,826 (1.0%)
    * - Hold cells
-     - 258 um2 (3.3% of cell area)
+     - 256 um2 (3.6% of cell area)
 
-.. list-table:: Clock ``clk`` by sink group, run 06, late arrival from the port
+.. list-table:: Clock ``clk`` by sink group, run 08, late arrival from the port
    :header-rows: 1
 
    * - Sinks
@@ -717,44 +718,51 @@ typical-only Liberty and are estimates.
      - Skew FF (ps)
      - Hold cells (um2)
    * - Free flops of the four completion groups
-     - 301.0 to 304.2
-     - 11.7
-     - 176.6
-     - 7.5
-     - 29.2
+     - 328.8 to 330.4
+     - 8.5
+     - 194.8
+     - 6.0
+     - 31.5
    * - Flops behind the 8 child bank gates
-     - 301.0 to 308.6
-     - 11.1
-     - 181.7
-     - 9.0
-     - 39.6
+     - 328.9 to 340.8
+     - 10.5
+     - 197.9
+     - 10.0
+     - 32.7
    * - Flops behind the 8 parent bank gates
-     - 304.0 to 309.0
-     - 8.8
-     - 181.7
-     - 7.5
-     - 26.6
+     - 328.2 to 337.9
+     - 5.5
+     - 198.8
+     - 4.2
+     - 20.0
    * - Other free flops (APB, intake, crossbars, release, resets)
-     - 297.3 to 303.0
-     - 15.8
-     - 175.8
-     - 9.9
-     - 18.1
+     - 324.8 to 333.9
+     - 12.4
+     - 194.4
+     - 7.0
+     - 18.5
    * - SRAM clock pins (40)
-     - 313.9
-     - 15.4
-     - 176.7
-     - 9.4
-     - 80.8
-   * - All 9,405 ``clk`` sinks
-     - 313.9
-     - 26.8
-     - 181.7
-     - 16.3
-     - 258.2
+     - 341.6
+     - 6.3
+     - 192.9
+     - 6.4
+     - 86.3
+   * - All 8,333 ``clk`` sinks
+     - 341.6
+     - 20.2
+     - 198.8
+     - 13.5
+     - 255.2
+   * - ``pclk`` flops (63)
+     - 330.9
+     - 1.1
+     - 184.1
+     - 1.0
+     - 0.6
 
 Group rows give the range of their units' insertion delays and the largest
-skew within one unit. Of the hold cells, 80.8 um2 feed SRAM inputs, 96.2 um2
-scan inputs, 17.6 um2 flop data inputs and 63.7 um2 gates ahead of flops or
+skew within one unit. Of the hold cells, 86.3 um2 feed SRAM inputs, 83.8 um2
+scan inputs, 19.2 um2 flop data inputs and 66.5 um2 gates ahead of flops or
 macros. Sign-off measures the tree from the mean arrival of the registers:
-280 ps at SS, 18.5 ps of skew and 29 ps of clock slew at TT.
+306.7 ps at SS, at most 4.3 ps between a port register and the mean, and
+28.8 ps of clock slew at TT.

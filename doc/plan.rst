@@ -384,7 +384,9 @@ Sizes
 The conflict queues set most of the area. The first synthesis at depths 4, 6
 and 8 gave 42,389, 44,364 and 45,860 cells, so ``CONFLICT_DEPTH`` is 8, the
 depth nearest the planned 50,000 cells (the run record Conflict depth from the
-first synthesis). The block then holds 9,428 registers. The outline, the bands
+first synthesis). The block then held 9,428 registers. Since the create queues
+became single registers (review row S6), synthesis gives 42,339 cells and the
+block holds 8,356 registers in its scan chains (run 08). The outline, the bands
 and the macro columns are derived from the synthesized area in the layout
 guide, section Floorplan.
 

@@ -103,3 +103,30 @@ typical-only Liberty and are estimates.
      - 0
      - 7,782
      - Run 07: whole sign-off from a clean checkout
+   * - 08, create registers, first route
+     - detailed route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 611 (router)
+     - not recorded
+     - Run 08: create registers, neighbour clock window and a clean route
+   * - 08, pin columns on M5 tracks
+     - detailed route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 3,810 (router)
+     - not recorded
+     - Run 08: create registers, neighbour clock window and a clean route
+   * - 08, create registers, clock window
+     - whole sign-off, PASS
+     - +120.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,105
+     - Run 08: create registers, neighbour clock window and a clean route

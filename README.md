@@ -6,53 +6,80 @@ children for its fabric copies. Completion tokens from sixteen egress ports
 clear each child's port bitmap, a finished child decrements its parent, and a
 parent that reaches zero hands its buffer back to the buffer manager. The block
 is one flat ASAP7 level, `rcs`, with a 900 MHz core clock, a 100 MHz APB clock,
-about 46,000 cells at synthesis (52,750 routed) and twenty SRAM macros.
+about 42,300 cells at synthesis (48,800 routed) and twenty SRAM macros.
 
 <img src="doc/images/rcs_routed.png" width="300" alt="Routed layout of rcs">
 
-The block is signed off: `make signoff` from a clean checkout gives
-SIGNOFF PASS, and the project's own scripts pass (run 07). The table gives each
-target against that run.
+Release 1.0 is signed off: `make signoff` from a clean checkout of commit
+1ef6efc gives SIGNOFF PASS, and the project's own scripts pass (run 08). The
+table gives each target against that run, and the release section below says
+what the release holds.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, 0.63 V, 100 C, 1,111 ps, 5% OCV | slack at least 0 | +132.3 ps | sign-off, run 07 |
-| Hold at FF and SS | slack at least 0 | +9.2 ps | sign-off, run 07 |
-| Both modes (`func`, `shift`) | met | met at SS and FF | sign-off, run 07 |
-| Clock insertion delay, every flop and macro pin | at most 350 ps | 313.9 ps at SS | clock report, run 07 |
-| Clock skew | at most 80 ps | 26.8 ps at SS | clock report, run 07 |
-| Hold buffers | under 10% of cell area | 3.3% (258 um2) | clock report, run 07 |
-| SLVT share of cells | at most 28% | 1.5% | Vt mix, run 07 |
-| Static IR drop per rail, 3 mW a macro | at most 2.5% | 1.70% VDD, 1.29% VSS (estimate) | sign-off, run 07 |
-| Signals on M7 and below, M8 and M9 power | met | met | sign-off and floorplan check, run 07 |
-| Outline | 1.6:1, 54% at the floorplan | 1.6:1, 53.9% | floorplan, run 07 |
-| Scan chains | at most 500 flops | 24 chains, 408 at most | scan shift simulation, run 07 |
+| Setup at SS, 0.63 V, 100 C, 1,111 ps, 5% OCV | slack at least 0 | +120.3 ps | sign-off, run 08 |
+| Hold at FF and SS | slack at least 0 | +9.4 ps | sign-off, run 08 |
+| Both modes (`func`, `shift`) | met | met at SS and FF | sign-off, run 08 |
+| Clock insertion delay, every flop and macro pin | at most 350 ps | 341.6 ps (`clk`), 330.9 ps (`pclk`) at SS | clock report, run 08 |
+| Clock skew | at most 80 ps | 20.2 ps at SS | clock report, run 08 |
+| Ports beside neighbours built to 350 ps, no retiming | met at SS and FF | met, narrowest window 207.0 ps at FF against 205 ps | port window, run 08 |
+| Hold buffers | under 10% of cell area | 3.6% (256 um2) | clock report, run 08 |
+| SLVT share of cells | at most 28% | 1.0% (503 of 48,826) | Vt mix, run 08 |
+| Static IR drop per rail, 3 mW a macro | at most 2.5% | 1.71% VDD, 1.35% VSS (estimate) | sign-off, run 08 |
+| Signals on M7 and below, M8 and M9 power | met | met | sign-off and floorplan check, run 08 |
+| Outline | 1.6:1, 54% at RTL freeze, then fixed | 123.012 x 197.100 um, 51.6% now | floorplan check, run 08 |
+| Scan chains | at most 500 flops | 24 chains, 361 at most | scan shift simulation, run 08 |
 | Clock gating in every bank engine | 16 gates | 16 gates | RTL |
 | Sustained completions per 1,000 cycles | at least 3,500 | 3,998 | bench `workload`, RTL |
 | Completion to release, uncontended | at most 14 cycles | 11 | bench `latency`, RTL |
-| Router and deck violations | none | 0 | sign-off, run 07 |
+| Router and deck violations | none | 0 | sign-off, run 08 |
 
-The RTL is frozen, with the outline fixed at 118.692 by 192.780 um of core (see the plan, section RTL freeze). Run 07 is the layout of commit 9cd9827, signed off again with the project's scripts at commit 3abe2cb. SRAM timing and IR figures rest on the
-macro's abstract, typical-only model and are estimates. The design is flat, so
-flat timing across a hierarchy does not arise.
+The RTL was frozen with the outline at 118.692 by 192.780 um of core (see the
+plan, section RTL freeze). A later change, ordered by review row S6, reduced
+each bank's create queue to one register, and the outline stayed. SRAM timing,
+macro power and IR figures rest on the macro's abstract, typical-only model and
+are estimates. The design is flat, so flat timing across a hierarchy does not
+arise inside it.
+
+## Release 1.0
+
+Release 1.0 is the routed block of run 08 with its hand-off views, which
+`make views` (and `make signoff`) builds: the routed database, GDS, abstract
+LEF, Liberty and SPEF at SS and FF, the routed netlist and the constraints of
+both modes. The integration notes tell the slice top how to place, clock, feed
+and time it, and give the window of neighbour clock arrivals that every port
+tolerates. The release run, `make signoff` and then
+`signoff run signoff/rcs.toml --release` on a clean checkout of the release
+commit, is in runs/ (run 09). Nothing is pending in signoff/pending. What stays
+open is listed under known limits.
 
 ## Known limits
 
+- Two mutants survive within the bars (run 08, 28 of 30 and 20 of 20 caught).
+  Mutant 8 changes the completion crossbar's room compare for child bank 6, so
+  that a lane waits one cycle more. It changes only the order between ports in
+  that bank's queue and release timing under contention, which the
+  specification leaves free. Mutant 14 changes the reset value of one
+  conflict-queue slot's port field, which is never read before a push writes
+  it. No check from the ports can see either.
 - Error 6 (a child completing on a live parent whose count is already zero)
-  cannot be provoked from the ports, so no bench run reaches it.
-- A free-list read that finds bad parity cannot be reached from the ports
-  either; it is the only RTL branch that the bench does not cover.
+  and a free-list read that finds bad parity cannot be provoked from the ports,
+  so no bench run reaches them. The free-list branch is the only RTL branch
+  that the bench does not cover.
 - The child bank's clock enable holds a refill term for the free-handle buffer.
   A probe with that term removed still passed every run, because the pulse
   outputs of the last token operation keep the gate open until the free-list
   read issues. The term is kept, and the freelist run's idle-refill case does
   not tell the two apart.
-- Five mutants survive within the bars (run 07): the completion crossbar's room
-  compare, one conflict queue's port bit, and three resets of create queue
-  registers. The room compare changes only when a lane waits. The create queue
-  resets matter only for a core reset while a create is queued, or for the
-  second slot of a child create queue, which never fills because a create issues
-  in the cycle after it arrives.
+- The specification bounds neither latency nor throughput under contention and
+  says nothing of crossbar fairness between ports.
+- The cells fill 51.6% of the frozen core, against 54% at RTL freeze, since the
+  create queues shrank after the freeze and the outline stays fixed.
+- The APB outputs tolerate a `pclk` neighbour up to 207.0 ps at FF, 2 ps beyond
+  the 205 ps that a 350 ps tree gives there.
+- The IR drop takes 7.98 mW in each macro: 4.98 mW from its typical Liberty on
+  the workload, and the specification's 3 mW, which sign-off adds on top. No
+  tool read back the abstract LEF, the timing models or the SPEF views.
 - Macro timing, power and IR drop rest on the abstract, typical-only SRAM model.
 
 ## Building
@@ -77,6 +104,7 @@ the placed layout.
 | `make signoff` | `make all`, the whole sign-off run and the project's own scripts |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make vt-mix` | Clock tree by sink group, Vt mix |
+| `make port-window` | Port timing against the neighbours' clock arrivals, both modes at SS and FF |
 
 ## Documents
 
