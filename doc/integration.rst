@@ -293,8 +293,11 @@ and scan check, scan shift through every chain, the four-state reset
 simulation on the RTL and on the synthesized and placed netlists, the clock
 report, the port window and the Vt mix.
 
-No tool read back the abstract LEF, the two timing models or the SPEF files, so
-they are checked only by the session that wrote them. The SRAM macros have no
+The DRC deck judged 52 of the die's 260 windows in the release run, and 12
+compare points of the RTL-to-netlist check, in the APB error counters, rest on
+20,000 random cycles rather than a proof. No tool read back the abstract LEF,
+the two timing models or the SPEF files, so they are checked only by the
+session that wrote them. The SRAM macros have no
 layout, so the GDS holds them as empty cells and neither DRC nor LVS looks
 inside them. The drop is static, and the power comes from a simulation without
 cell delays, which leaves out glitches. Flat timing of the block inside the

@@ -130,3 +130,12 @@ typical-only Liberty and are estimates.
      - 0
      - 7,105
      - Run 08: create registers, neighbour clock window and a clean route
+   * - 09, release 1.0
+     - whole sign-off and release run, PASS
+     - +120.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,105
+     - Run 09: release 1.0

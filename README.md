@@ -50,8 +50,8 @@ both modes. The integration notes tell the slice top how to place, clock, feed
 and time it, and give the window of neighbour clock arrivals that every port
 tolerates. The release run, `make signoff` and then
 `signoff run signoff/rcs.toml --release` on a clean checkout of the release
-commit, is in runs/ (run 09). Nothing is pending in signoff/pending. What stays
-open is listed under known limits.
+commit d213734, passed both (run 09), with the same layout as run 08. Nothing
+is pending in signoff/pending. What stays open is listed under known limits.
 
 ## Known limits
 
@@ -81,6 +81,9 @@ open is listed under known limits.
   the workload, and the specification's 3 mW, which sign-off adds on top. No
   tool read back the abstract LEF, the timing models or the SPEF views.
 - Macro timing, power and IR drop rest on the abstract, typical-only SRAM model.
+- In the release run the DRC deck judged 52 of the die's 260 windows, and 12
+  compare points of the RTL-to-netlist check, in the APB error counters, rest
+  on 20,000 random cycles rather than a proof (run 09).
 
 ## Building
 
