@@ -42,13 +42,13 @@ Units
      - Four lanes to eight child banks, grants within each bank's room
    * - ``rcs_child_bank``
      - 8
-     - Create queue, conflict queue, read-modify-write pipeline with forward, free list, child-done buffer, clock gate, table sweep
+     - Create register, conflict queue, read-modify-write pipeline with forward, free list, child-done buffer, clock gate, table sweep
    * - ``rcs_chain_xbar``
      - 1
      - Eight child-done buffers to eight parent banks, two per parent bank per cycle, round robin
    * - ``rcs_parent_bank``
      - 8
-     - Create queue, conflict queue, read-modify-write pipeline with forward, release buffer, clock gate, table sweep
+     - Create register, conflict queue, read-modify-write pipeline with forward, release buffer, clock gate, table sweep
    * - ``rcs_release_arb``
      - 1
      - Eight release buffers to the east port, round robin, output register and skid register

@@ -2080,7 +2080,7 @@ module rcs_tb;
   endtask
 
   // Reset the core while one request per cycle creates a parent in the given bank, so that
-  // the bank's create queue is busy at the reset edge.
+  // the bank's create register is busy at the reset edge.
   task automatic core_reset_during_creates(int bank);
     single_port = 1;
     count_min = 1;
