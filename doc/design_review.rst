@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again by a second reading of the plan and the
 requirements. Rows S6 and S7 come from a reading of the signed-off block before
-hand-off. Each row gives a failing case that was shown, its severity, the fix
-taken into the specification, and the bench run or layout run that covers it.
-Bench runs are named by their ``+test`` value.
+hand-off. Rows S8 to S17 come from the review of the plan of ERR_FIRST (release
+1.1) by a reviewer who had only the specification and that plan. Each row gives
+a failing case that was shown, its severity, the fix taken into the
+specification, and the bench run or layout run that covers it. Bench runs are
+named by their ``+test`` value, and the ECO's runs apply to the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,61 @@ Bench runs are named by their ``+test`` value.
      - serious
      - Delay buffers at the ``clk`` and ``pclk`` pins bring each tree's latest sink within 350 ps of the pin, close to it (mean arrivals 306 and 309 ps at SS). No budget or port register changes.
      - ``make port-window`` on the routed layout, both modes at SS and FF, with the outside clock at this block's earliest and mean arrivals and at the neighbours' (run 08)
+   * - S8
+     - Two ports of one completion group send only bad-parity tokens. If two-token reads went on while format errors were held, the held count would grow by one an edge and overflow the two-entry port queue of ERR_FIRST.
+     - serious
+     - No fault of the design: release 1.0's read rule issues no read while a format error is held, so a group holds at most two. The plan now states the rule and that it sizes ``pend_port_q``.
+     - Assertion ``a_err_bound`` in every run; ``errors`` (two ports of one group sending bad tokens back to back, ERR_COUNT and the port of each ERR_FIRST checked)
+   * - S9
+     - An empty request followed at the next edge by a full one: if the empty-request pulse came a cycle after ``alloc_parent``, ERR_FIRST would report the full request's parent.
+     - serious
+     - No fault of the design: the pulse and ``alloc_parent`` both come from the request register in the same cycle. The plan now says so.
+     - ``errors`` (empty request followed at once by a full request)
+   * - S10
+     - ERR_FIRST must read zero while its valid bit is low, but the stage fields have no reset. With idle selection picking group 0, a read after a clear could return a stale source.
+     - moderate
+     - The first stage loads zero error and source without an error, and the plan states it.
+     - ``registers`` (reads after a clear with nothing counted return zero)
+   * - S11
+     - 200 new sinks on the leaf nets of a tree whose latest sink was 8 ps under the 350 ps cap.
+     - moderate
+     - Each new register takes the leaf whose buffer is nearest, with every new sink already on a leaf counted as 10 um more. The first ECO layout, which took the nearest register's leaf, reached 360.2 ps and failed.
+     - Clock report and port windows on the ECO layout (run 10)
+   * - S12
+     - ERR_FIRST ranks errors by the edge at which they are counted, but the interface gives no count latency from a cause at the ports, so the ranking of errors of different numbers whose causes lie close is not predictable from the ports.
+     - moderate
+     - The interface defines the completion groups and their hold rule. The ranking is tested where the count edge is known from the ports: errors of one number at one edge, and errors of different numbers far enough apart.
+     - ``errors`` (credit overruns on two ports at one edge, errors in two banks at one edge)
+   * - S13
+     - A token names a live child with bad parity whose port bit is clear. The error table did not say whether errors 3 and 4 both count.
+     - moderate
+     - The interface states that one operation counts at most one error and that parity is checked first.
+     - ``errors`` (INJECT child parity, then a token: error 4 alone)
+   * - S14
+     - An APB reset drops a read of ERR_FIRST that the core has already taken, so the error is cleared and lost, while the interface said that an APB reset leaves ERR_FIRST as it is.
+     - minor
+     - The Resets text of ERR_FIRST now says that a read the core has taken still clears it, as for ERR_COUNT.
+     - Reading of the interface; ``apb_reset`` covers the same case for ERR_COUNT
+   * - S15
+     - With ERR_COUNT held at 0xFFFF, "captures at the edge at which ERR_COUNT counts it" could be read as no capture.
+     - minor
+     - The interface says that capture also happens while the count is held.
+     - Reading of the interface
+   * - S16
+     - "The handle read from the list" for a free-list read with bad parity could mean the head entry or the next-entry field inside it.
+     - minor
+     - The interface names the handle of the list head whose entry was read.
+     - Not reachable from the ports (listed in the README)
+   * - S17
+     - The register table pointed below to a section above it, the plan's cell counts had no stated base, and the plan said that the ECO changes no path while existing nets gain loads.
+     - minor
+     - Corrected. The plan lists the nets that gain loads, and the ECO's sign-off times them again.
+     - Sign-off of the ECO layout (run 10)
+
+The review also worked these cases through and found them sound: errors of
+several numbers at one edge, errors of one number in several banks or groups,
+a held format error against a newer one, a read at, before and after the edge
+of an error, reads of ERR_FIRST and ERR_COUNT beside each other, a core reset
+with an error captured, an access in the first cycle after a reset, the
+selection path's timing (about 0.55 to 0.75 ns of 1.111 ns at SS), the clock
+domains and port budgets, and the chain lengths.

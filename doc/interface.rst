@@ -342,7 +342,9 @@ Errors
 ------
 
 An error never changes another entry, and never releases a buffer. Each error
-sets its sticky bit in ERR_FLAGS and adds one to ERR_COUNT.
+sets its sticky bit in ERR_FLAGS and adds one to ERR_COUNT. One operation
+counts at most one error. Parity is checked first, so an entry with bad parity
+gives error 4 or 7 alone.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +380,51 @@ sets its sticky bit in ERR_FLAGS and adds one to ERR_COUNT.
    * - 8
      - Empty request
      - A request with N equal to zero and no child. Nothing changes.
+
+First error
+-----------
+
+ERR_FIRST is new in release 1.1. It tells software which port, child or parent
+the first error came from, so that it can clean up the entry or report the
+sender.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Contents
+   * - [31]
+     - Valid: an error has been counted since ERR_FIRST was last cleared.
+   * - [19:16]
+     - The error's bit in the error table, 0 to 8.
+   * - [10:0]
+     - The source. Errors 0 and 1: the port on which the token arrived, in [3:0] (for error 0 this is not the token's port field). Errors 2, 3 and 4: the child handle that the token names, or for a free-list read with bad parity the handle of the list head whose entry was read. Errors 5, 6 and 7: the parent handle that the completing child names. Error 8: the request's parent handle.
+
+Every other bit reads zero, and so does the whole register while valid is low.
+
+ERR_FIRST captures an error at the edge at which the error reaches ERR_COUNT,
+also while the count is held at 0xFFFF, and only while valid is low. Later errors change ERR_FLAGS and ERR_COUNT alone. Several
+errors counted at one edge are ranked, and ERR_FIRST takes the first of them.
+An error with a lower number ranks first. Among errors of one number, the lower
+port ranks first for errors 0 and 1, and the lower bank (handle bits [2:0])
+for errors 2 to 7. Completion group g serves ports 4g to 4g+3. It reports at
+most one token format error per edge and holds any others, oldest first, for
+the following edges, so each is counted and ranked at the edge at which it is
+reported. The group reads no further tokens while it holds one, so it never
+holds more than two.
+
+A read returns ERR_FIRST and clears it, as a read of ERR_COUNT does for the
+count. An error counted at the edge at which the core takes the read is not
+lost: the read returns the older contents, and ERR_FIRST then holds that
+error. A write to ERR_FIRST ends with ``apb_pslverr`` and changes nothing.
+Reading ERR_FIRST changes neither ERR_COUNT nor ERR_FLAGS, and reading those
+leaves ERR_FIRST as it is.
+
+A core reset clears ERR_FIRST with every other core register, and an error
+that was still on its way to the count is lost with it. An APB reset does not
+clear ERR_FIRST. A read that the core has already taken when an APB reset drops
+the access still clears it, and its data is lost, as for ERR_COUNT.
 
 Where requests meet
 -------------------
@@ -459,6 +506,10 @@ with ``apb_pslverr`` returns zero.
      - POP_COUNT
      - RO
      - Free-list reads, modulo 2^32
+   * - 0x024
+     - ERR_FIRST
+     - RC
+     - New in release 1.1. [31] valid, [19:16] error, [10:0] source of the first error counted since the last read. See First error above. In release 1.0 this address is refused.
    * - 0x040 + 4b
      - FREE_COUNT b
      - RO

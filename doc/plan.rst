@@ -291,6 +291,77 @@ Ports of ``rcs_apb_regs``: ``pclk``, ``apb_reset``, the ``apb_`` ports,
 counter pulse vectors, ``free_count[71:0]``, ``inject_child``,
 ``inject_parent``, ``inject_child_used``, ``inject_parent_used``.
 
+First error register
+~~~~~~~~~~~~~~~~~~~~
+
+ERR_FIRST is added in release 1.1 as an ECO on the routed layout of release 1.0,
+so the new logic sits beside the error pulses that already exist and changes no
+port or budget of release 1.0. The error pulses, ``alloc_parent``, the units'
+``s2_entry_q`` and ``rd_port`` registers and the read multiplexer gain loads,
+so their paths are timed again on the ECO's layout. Each unit that reports errors gains a
+register of its source, loaded at the edge at which it loads its error pulse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Unit
+     - New registers
+     - Contents
+   * - Completion group
+     - ``err_port_q[1:0]``, ``pend_port_q``, 6 bits
+     - The port of the reported token format error, and of up to two still held back, oldest first
+   * - Child bank engine
+     - ``err_entry[7:0]``
+     - ``s2_entry_q`` of the operation that raised the pulse, on the bank's gated clock
+   * - Parent bank engine
+     - ``err_entry[7:0]``
+     - The same, for the parent bank
+   * - APB registers
+     - ``e_first_*``, ``n_first_*``, ``err_first_*``, 48 bits
+     - The ranked first error at the event and count stages, and ERR_FIRST itself
+
+The request's parent handle for error 8 is ``alloc_parent``, which already
+leaves the replication intake beside the empty-request pulse. Both come from
+the request register in the same cycle, so they need no new register.
+
+A completion group reads no token while a format error is held (release 1.0's
+read rule), so it holds at most two. The
+assertion ``a_err_bound`` checks that bound, which sizes ``pend_port_q``.
+
+In ``rcs_apb_regs`` the first error of the cycle is chosen straight from the
+error pulses and their sources, at the edge at which the event registers load.
+A lowest-set-bit search picks the port or bank within each error, a second
+search over the nine errors picks the error, and a multiplexer selects its
+source. The result then follows the count stage, so ERR_FIRST loads at the edge
+at which ERR_COUNT adds the error. ERR_FIRST loads while its valid bit is low or
+when the core takes a read of it, which gives the read-clear of ERR_COUNT with no
+extra case. Only the valid bits and ERR_FIRST have a reset. The source and stage
+registers load in every cycle and are read only beside a valid bit. The first
+stage loads zero error and source without an error, so ERR_FIRST reads zero
+whenever its valid bit is low.
+
+The selection path starts at the units' error and source registers and ends at
+``e_first_*``. It crosses the die as the event pulses do, and adds about ten
+levels of logic (two searches, an 8-to-1 and a 9-to-1 multiplexer). At about
+25 to 35 ps a level at SS, with 150 to 250 ps of buffered wire, clock to output,
+setup and skew, it needs 550 to 750 ps of the 1,111 ps cycle. The stage and read paths inside the unit are as short as
+those of ERR_COUNT. The read multiplexer gains one input.
+
+The new registers are scan cells like every other. Each group of new registers
+of one unit joins an existing chain on ``clk`` next to that unit's registers, so
+the longest chain grows from 361 to at most 409 registers, within 500. Each new
+register takes its clock from a leaf net of the tree that clocks its unit's
+error registers: the gated clock of a bank, or ``clk`` in the completion groups
+and the APB registers. No tree cell is added or moved.
+
+Resynthesis of the patched RTL gives 200 more registers and 597 more cells than
+release 1.0's 42,359 (the synthesis count, macros and ties included). The ECO copies the fan-in cones of the new registers and
+of the 17 registers whose next state changes (16 read data bits and the refused
+flag) from that netlist into the routed layout, about 780 gates without their
+buffers, and removes the gates that no longer drive anything. With repair
+buffers, the ECO's ceiling is 1,500 cells added.
+
 Memories
 --------
 
