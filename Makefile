@@ -168,14 +168,15 @@ $(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum $(FLOW_DIR)/final.gds
 # every stage from the RTL to the GDS, the hand-off views and the picture of the routed layout
 all: gds views routed-picture
 
-# The whole sign-off, then the project's own checks. Every check runs, and the target fails if
-# any of them failed.
+# The whole sign-off, then the project's own checks, for release 1.0 and then for the ECO that
+# makes release 1.1. Every check runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-cases reset-sim reset-sim-cases
 signoff: all
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    exit $$status
 
 # sign-off's timing checks alone, between layouts
@@ -221,9 +222,9 @@ SIGNOFF_SOURCE_DIR ?= $(BUILD)/signoff/source
 signoff-source:
 	signoff run signoff/rcs.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_SOURCE_DIR)
 
-# the test command: sign-off's source checks, the flow through placement with its checks,
-# equivalence of the placed netlist, and sign-off's early checks on it
-test: signoff-source ci-flow flow-check flow-check-cases equivalence early
+# the test command: sign-off's source checks, the bench on the patched RTL, the flow through
+# placement with its checks, equivalence of the placed netlist, and sign-off's early checks on it
+test: signoff-source eco-bench ci-flow flow-check flow-check-cases equivalence early
 
 # any layout script in the flow's environment, as in: make tcl SCRIPT=flow/extra.tcl
 tcl:
@@ -248,7 +249,7 @@ RESET_DIR ?= $(SIM_DIR)/reset
 MACRO_MODEL = sim/$(MACRO_NAME).sv
 
 # cell models for a netlist: $(call cell_models,NETLIST,OUT)
-cell_models = scripts/cell_models --lib $(LIB_FILES) --except $(MACRO_NAME) --netlist $(1) --out $(2)
+cell_models = scripts/cell_models --lib $(LIB_FILES) $(SLVT_SLOW_LIB_FILES) --except $(MACRO_NAME) --netlist $(1) --out $(2)
 
 # shift through every chain of a stitched netlist, then reset: $(call scan_shift,NETLIST,DIR)
 define scan_shift
@@ -295,3 +296,131 @@ reset-sim-placed: $(FLOW_DIR)/detail_place.odb
 
 reset-sim-cases:
 	tests/simulation_cases reset_sim
+
+# ----------------------------------------------------------------------------------------------
+# ECO err_first: the ERR_FIRST register on the routed layout of release 1.0, which gives release
+# 1.1. The frozen RTL and testbench stay as they are; the patches apply to a copy.
+
+.PHONY: eco-source eco-synth
+
+ECO_NAME = err_first
+ECO_DIR ?= $(BUILD)/eco/$(ECO_NAME)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_BENCH_FILES = tb/rcs_model.sv tb/rcs_tb.sv
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_STAMPS = $(ECO_DIR)/stamps
+
+# copy the frozen sources and apply the patches
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_STAMPS)/source.sum: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(STAMP) $@ $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES)
+
+$(ECO_SRC)/applied: $(ECO_STAMPS)/source.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+# synthesis of the patched RTL, with the release's script and settings
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_STAMPS)/synth.sum: $(ECO_SRC)/applied FORCE
+	@$(STAMP) $@ tools/synth.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(ECO_RTL_FILES) -- \
+	    $(call values,DESIGN_NAME LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS NUM_CORES SYNTH_VERSION)
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+	@grep -h "^cells\|^registers\|^area" $(ECO_SYNTH_DIR)/results.txt
+
+# The ECO's layout starts from release 1.0's routed database. The cones of the new and changed
+# registers come from the two synthesized netlists; the release's final stage then fills the
+# rows and writes the layout, and the GDS, views and picture follow as for the release.
+.PHONY: eco-route eco-gds eco-views eco-picture
+
+ECO_FLOW_DIR ?= $(ECO_DIR)/flow
+ECO_EDITS = $(ECO_FLOW_DIR)/eco_edits.tcl
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+    -o $(ECO_FLOW_DIR)/eco.odb -o $(NETLIST)
+
+# These rules stand only in the release's make, since the ECO's own calls give FLOW_DIR the
+# ECO's folder, where the release's stage rules already name these files.
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+$(ECO_STAMPS)/cones.sum: FORCE $(NETLIST) $(ECO_NETLIST)
+	@$(STAMP) $@ flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) eco/$(ECO_NAME)/changed.txt -- $(call values,SC_LEF MACRO_LEF)
+
+$(ECO_EDITS): $(ECO_STAMPS)/cones.sum
+	@mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_FLOW_DIR)/logs
+	python3 flow/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --changed eco/$(ECO_NAME)/changed.txt \
+	    --lef $(SC_LEF) $(MACRO_LEF) --tcl $@ --report $(ECO_FLOW_DIR)/reports/eco_cones.txt
+
+$(ECO_STAMPS)/functional_eco.sum: FORCE $(FLOW_DIR)/final.odb $(ECO_EDITS)
+	@$(STAMP) $@ flow/functional_eco.tcl $(COMMON_FILES) $(POST_TREE_FILES) $(FLOW_DIR)/final.def $(ECO_EDITS) -- \
+	    $(call values,$(COMMON_VARS) $(ECO_VARS) ROUTING_ADJUSTMENT SCAN_CHAINS_CORE SCAN_CHAIN_MAX)
+
+$(ECO_FLOW_DIR)/eco.odb: $(ECO_STAMPS)/functional_eco.sum
+	@mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_FLOW_DIR)/logs
+	cp $(FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/start.odb
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_EDITS=$(ECO_EDITS) $(call layout_script,flow/functional_eco.tcl) \
+	    > $(ECO_FLOW_DIR)/logs/functional_eco.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/functional_eco.log; exit 1; }
+	@cat $(ECO_FLOW_DIR)/reports/functional_eco.txt | grep -v "^removed"
+endif
+
+eco-route: $(ECO_FLOW_DIR)/eco.odb
+	$(ECO_MAKE) route
+
+eco-gds: eco-route
+	$(ECO_MAKE) gds
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+eco-picture: eco-route
+	$(ECO_MAKE) routed-picture
+
+eco-all: eco-gds eco-views eco-picture
+
+# The ECO's sign-off, then the project's own checks on its layout: clock tree, port windows, Vt
+# mix, the shift through every chain of its netlist, and the reset from an unknown state on the
+# patched RTL, its synthesis and the routed netlist. The floorplan check judges a placed layout,
+# which the ECO does not have; its outline, pins and placement are held by [frozen] instead.
+.PHONY: eco-all eco-signoff eco-bench eco-clock-report eco-port-window eco-vt-mix \
+        eco-scan-shift eco-reset-sim
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ECO_NAME)
+ECO_OWN_CHECKS ?= eco-clock-report eco-port-window eco-vt-mix eco-scan-shift eco-reset-sim
+eco-signoff: eco-all
+	signoff run signoff/rcs_$(ECO_NAME).toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_DIR); status=$$?; \
+	    for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	    exit $$status
+
+eco-clock-report: eco-route
+	$(ECO_MAKE) clock-report
+
+eco-port-window: eco-route
+	$(ECO_MAKE) port-window
+
+eco-vt-mix: eco-route
+	$(ECO_MAKE) vt-mix
+
+eco-scan-shift: eco-route
+	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v \
+	    SCAN_REPORT=$(ECO_FLOW_DIR)/reports/scan_chains.txt SCAN_DIR=$(SIM_DIR)/$(ECO_NAME)/scan_shift
+
+ECO_RESET_DIR = $(SIM_DIR)/$(ECO_NAME)/reset
+eco-reset-sim: eco-route
+	$(call reset_sim,$(ECO_RESET_DIR)/rtl,$(ECO_RTL_FILES) sim/asap7_cells.sv $(MACRO_MODEL))
+	@mkdir -p $(ECO_RESET_DIR)/synth $(ECO_RESET_DIR)/routed
+	$(call cell_models,$(ECO_NETLIST),$(ECO_RESET_DIR)/synth/cells.v)
+	$(call reset_sim,$(ECO_RESET_DIR)/synth,$(ECO_RESET_DIR)/synth/cells.v $(MACRO_MODEL) $(ECO_NETLIST))
+	$(call cell_models,$(ECO_FLOW_DIR)/final.v,$(ECO_RESET_DIR)/routed/cells.v)
+	$(call reset_sim,$(ECO_RESET_DIR)/routed,$(ECO_RESET_DIR)/routed/cells.v $(MACRO_MODEL) $(ECO_FLOW_DIR)/final.v)
+
+# sign-off's source checks on the patched RTL and testbench
+ECO_BENCH_CHECKS ?= design,bench
+eco-bench: eco-source
+	signoff run signoff/rcs_$(ECO_NAME).toml --only $(ECO_BENCH_CHECKS) --out $(BUILD)/signoff/$(ECO_NAME).source
