@@ -172,7 +172,8 @@ all: gds views routed-picture
 # makes release 1.1. Every check runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
-OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-cases reset-sim reset-sim-cases
+OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-routed \
+              scan-shift-cases reset-sim reset-sim-cases
 signoff: all
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -237,7 +238,7 @@ clean-flow:
 # ----------------------------------------------------------------------------------------------
 # Netlist simulations: scan shift through every chain, and reset from an unknown state
 
-.PHONY: scan-shift scan-shift-netlist scan-shift-cases reset-sim reset-sim-rtl reset-sim-synth \
+.PHONY: scan-shift scan-shift-routed scan-shift-netlist scan-shift-cases reset-sim reset-sim-rtl reset-sim-synth \
         reset-sim-placed reset-sim-cases
 
 SIM_DIR ?= $(BUILD)/sim
@@ -263,6 +264,10 @@ endef
 
 scan-shift: $(FLOW_DIR)/detail_place.odb
 	$(call scan_shift,$(FLOW_DIR)/detail_place.v,$(SCAN_DIR))
+
+# the routed netlist, with its clock tree, hold buffers and repairs
+scan-shift-routed: $(FLOW_DIR)/final.odb
+	$(call scan_shift,$(FLOW_DIR)/final.v,$(SIM_DIR)/scan_shift_routed)
 
 # another stitched netlist, as in: make scan-shift-netlist SCAN_NETLIST=FILE SCAN_REPORT=FILE SCAN_DIR=DIR
 scan-shift-netlist:

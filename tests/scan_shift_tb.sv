@@ -329,6 +329,13 @@ module scan_shift_tb;
     end
     fill_streams(seed);
 
+    // Raise scan_en again while the clocks are low. A clock gate's latch is evaluated only on a
+    // change of its inputs, and behind a clock tree none may come before the first edge, which
+    // would then pass an unknown clock to its registers.
+    scan_en = 1'b0;
+    #1 scan_en = 1'b1;
+    #2;
+
     // shift with scan_en high
     $display("shift: %0d edges on each clock, 10 ns apart: %0d zeros, %0d ones, %0d random bits",
              STEPS, SEGMENT, SEGMENT, 2 * SEGMENT);
