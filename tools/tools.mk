@@ -17,6 +17,11 @@ layout = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit -log $(FLOW_DIR)/logs/
 layout_shown = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
 layout_script = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit $(1)
 
+# Libraries and synthesis hints of the equivalence check; a routed netlist also needs the SLVT
+# libraries.
+EQ_LIB_FILES ?= $(LIB_FILES)
+EQ_STAGES ?= $(SYNTH_DIR)/stages
+
 # Equivalence of a placed netlist with the RTL, with scan held off and the scan outputs taken
 # off both sides: $(call equivalence,WORK_DIR,NETLIST,RTL_FILES). The checker refuses a path
 # through a symbolic link and inputs in its working folder, so it runs in the real folder with
@@ -24,11 +29,11 @@ layout_script = $(LAYPNR) -threads $(NUM_CORES) -no_splash -exit $(1)
 comma := ,
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQ_LIB_FILES)) --remove-port scan_out \
 	    --findings $(1)/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
 	python3 tools/eqcheck/strip_port.py $(2) scan_out $(1)/in/placed.v
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))|" tools/eqcheck/rcs.job > $(1)/rcs.job
+	cp -r $(EQ_STAGES) $(1)/in/stages
+	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIB_FILES),'$(lib)'))|" tools/eqcheck/rcs.job > $(1)/rcs.job
 	cd $$(realpath $(1)) && $(EQCHECK) --config rcs.job > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
 
