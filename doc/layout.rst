@@ -559,6 +559,71 @@ drivers. At the slow corner it also writes the abstract LEF. The target then
 copies the routed database, DEF, netlist, GDS and the constraints of both modes
 beside them. The integration notes list the views.
 
+Functional ECO: ERR_FIRST
+-------------------------
+
+Release 1.1 adds ERR_FIRST as an ECO on the routed layout of release 1.0. The
+frozen RTL, scripts and settings still build release 1.0, and the ECO starts
+from its ``final.odb``. Its targets write under ``build/eco/err_first/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Result
+   * - ``make eco-source``
+     - A copy of ``rtl/`` and ``tb/`` with the patches of ``eco/err_first/`` applied (``src/``)
+   * - ``make eco-synth``
+     - The patched RTL synthesized with the release's script and settings (``synth/rcs.v``)
+   * - ``make eco-route``
+     - The ECO stage on release 1.0's routed database, then the release's final stage
+       (``flow/eco.odb``, ``flow/final.odb``, ``.def``, ``.v``)
+   * - ``make eco-gds``, ``make eco-views``, ``make eco-picture``
+     - GDS, hand-off views and picture of the ECO layout, as for the release
+   * - ``make eco-bench``
+     - Sign-off's design and bench checks on the patched RTL and testbench
+   * - ``make eco-signoff``
+     - The ECO's sign-off (``signoff/rcs_err_first.toml``), then the project's own checks
+       on its layout
+
+Synthesis gives new gate and net names to the whole design after any change,
+so the ECO does not compare netlists gate by gate. ``flow/eco_cones.py`` takes
+the registers that the patched netlist adds, and the registers listed in
+``eco/err_first/changed.txt`` whose next state the patch changes (16 read data
+bits and the refused flag). It copies each one's fan-in cone from the patched
+netlist down to registers, macros and ports, whose names both netlists share,
+and leaves out buffers, which repair adds back where the loads need them. It
+writes the cells, nets and connections as Tcl lists, and ``flow/functional_eco.tcl``
+applies them:
+
+#. The fill is removed and every cell of the start is recorded with its place.
+#. The new registers (as scan flops) and gates are created and connected. The
+   17 changed registers move onto their new cones, and the gates that then
+   drive nothing are removed, back through their inputs.
+#. Each new cell is placed at the weighted mean of the pins it connects, over
+   twelve rounds, a new register also drawn to its unit's registers. Detailed
+   placement then legalizes the new cells with every start cell locked.
+#. Each new register takes the clock leaf net of its unit whose buffer is
+   nearest, where every new sink already on a leaf counts as 10 um more. The
+   tree's cells stay. Taking the nearest register's leaf instead left late
+   leaves and put ``clk`` at 360.2 ps at SS.
+#. Each unit's new registers are stitched as one run, nearest first, ahead of
+   the nearest chain register of that unit on ``clk``, and the chain report is
+   written again.
+#. Repair for slew, capacitance, setup and hold runs with every start cell
+   marked dont-touch, so that it only adds buffers and sizes new cells. No
+   start cell may move, or the stage stops.
+#. The wires of every net whose pins changed are removed, and the incremental
+   global route and the detailed route wire them again with the M5 pin column
+   obstructions of the release. The result is extracted and timed.
+
+The release's final stage then fills the rows and writes the layout. Sign-off's
+``frozen`` check compares it with release 1.0's ``final.def``: ports, pins, pin
+order, outline, placement and clock tree. Its exceptions are the 200 new
+registers, which the clock tree gains as sinks, and the 133 gates of the old
+read data cones that the ECO removed, each named in the configuration.
+
 Checks
 ------
 
