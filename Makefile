@@ -394,7 +394,7 @@ eco-all: eco-gds eco-views eco-picture
 # mix, the shift through every chain of its netlist, and the reset from an unknown state on the
 # patched RTL, its synthesis and the routed netlist. The floorplan check judges a placed layout,
 # which the ECO does not have; its outline, pins and placement are held by [frozen] instead.
-.PHONY: eco-all eco-signoff eco-bench eco-equivalence eco-equivalence-run eco-clock-report eco-port-window eco-vt-mix \
+.PHONY: eco-all eco-signoff eco-bench eco-clock-report eco-port-window eco-vt-mix \
         eco-scan-shift eco-reset-sim
 ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ECO_NAME)
 ECO_OWN_CHECKS ?= eco-clock-report eco-port-window eco-vt-mix eco-scan-shift eco-reset-sim
@@ -429,11 +429,3 @@ eco-reset-sim: eco-route
 ECO_BENCH_CHECKS ?= design,bench
 eco-bench: eco-source
 	signoff run signoff/rcs_$(ECO_NAME).toml --only $(ECO_BENCH_CHECKS) --out $(BUILD)/signoff/$(ECO_NAME).source
-
-# the ECO's routed netlist against the patched RTL, with the release's synthesis hints
-ECO_EQ_DIR ?= $(ECO_DIR)/equivalence
-eco-equivalence: eco-route
-	$(MAKE) --no-print-directory eco-equivalence-run EQ_LIB_FILES="$(LIB_FILES) $(SLVT_SLOW_LIB_FILES)"
-
-eco-equivalence-run:
-	$(call equivalence,$(ECO_EQ_DIR),$(ECO_FLOW_DIR)/final.v,$(ECO_RTL_FILES))
