@@ -10,6 +10,26 @@ interface document. Figures are from run 08, release 1.0. Figures on paths
 through the SRAMs, the macros' power and the IR drop rest on the macro's
 abstract, typical-only model and are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the ERR_FIRST register at 0x024, added as an
+ECO on release 1.0's routed layout. For the slice top it changes the following:
+
+- Software can read ERR_FIRST (see the interface, First error). In release 1.0
+  a read of 0x024 ends with ``apb_pslverr``.
+- The block's views are those of the ECO layout, which ``make eco-views``
+  writes into ``build/eco/err_first/flow/views/``: the same files as below,
+  with new timing models, SPEF, netlist, DEF and GDS. Read the release 1.1
+  timing models in place of release 1.0's.
+
+It changes none of the following: ports, pin shapes and places, pin order,
+outline, macro places, supply pins and grid, port budgets and the window of
+neighbour clock arrivals that each interface tolerates at SS and FF. The
+abstract LEF is unchanged but for the ECO's cells, which it does not show.
+The scan chains keep their ports, and 11 of them grow, to at most 409
+registers.
+
 Views
 -----
 

@@ -419,6 +419,17 @@ report_corners "routed"
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 note "routed: $limits slew and capacitance violations"
 
+# report the worst paths into the new and changed registers: setup at SS, hold at FF
+set endpoints {}
+foreach entry [concat $eco_flops $eco_sinks] {
+    lappend endpoints [get_pins -of_objects [get_cells [plain_name [find_inst [lindex $entry 0]]]] -filter "direction == input"]
+}
+set paths $reports/functional_eco_paths.txt
+report_checks -path_delay max -scenes slow -to [concat {*}$endpoints] -group_path_count 3 -format end > $paths
+report_checks -path_delay min -scenes fast -to [concat {*}$endpoints] -group_path_count 3 -format end >> $paths
+report_checks -path_delay max -scenes slow -to [concat {*}$endpoints] -format full_clock_expanded >> $paths
+report_checks -path_delay min -scenes fast -to [concat {*}$endpoints] -format full_clock_expanded >> $paths
+
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $start_names [$inst getName]]} { incr added }
