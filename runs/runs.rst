@@ -139,3 +139,39 @@ typical-only Liberty and are estimates.
      - 0
      - 7,105
      - Run 09: release 1.0
+   * - 10a, ECO, nearest register's clock leaf
+     - ECO stage, routed, extracted
+     - +97.3
+     - 0
+     - +5.9
+     - 0
+     - 0 (router)
+     - not recorded
+     - Run 10: ERR_FIRST as an ECO on release 1.0
+   * - 10b, ECO, two new sinks a leaf
+     - ECO stage, routed, extracted
+     - +92.7
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - not recorded
+     - Run 10: ERR_FIRST as an ECO on release 1.0
+   * - 10c, ECO, registers drawn to their unit
+     - ECO stage, routed, extracted
+     - +101.5
+     - 0
+     - +7.1
+     - 0
+     - 0 (router)
+     - not recorded
+     - Run 10: ERR_FIRST as an ECO on release 1.0
+   * - 10d, ECO, nearest leaf buffer
+     - sign-off but the bench's checks
+     - +116.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 7,238
+     - Run 10: ERR_FIRST as an ECO on release 1.0
