@@ -6,11 +6,26 @@ rcs,core_area_um2,22881.4
 rcs,die_area_um2,24245.7
 rcs,excepted_endpoints,5338
 rcs,exceptions,20
-rcs,hold_slack_ns,0.009217
+rcs,hold_slack_ns,0.009376
 rcs,max_delays_ns,1.111
 rcs,period_ns,1.111
-rcs,power_mw,176.162
-rcs,setup_slack_ns,0.132334
+rcs,power_mw,175.178
+rcs,setup_slack_ns,0.120298
 rcs,synth_cells,42339
 rcs,timed_endpoints,39256
 rcs,wire_length_um,298243
+rcs_err_first,bench_completions_per_kcycle,3998
+rcs_err_first,bench_release_latency_cycles,11
+rcs_err_first,cell_area_um2,7238.43
+rcs_err_first,core_area_um2,22881.4
+rcs_err_first,die_area_um2,24245.7
+rcs_err_first,excepted_endpoints,5402
+rcs_err_first,exceptions,20
+rcs_err_first,hold_slack_ns,0.004522
+rcs_err_first,max_delays_ns,1.111
+rcs_err_first,period_ns,1.111
+rcs_err_first,power_mw,175.543
+rcs_err_first,setup_slack_ns,0.116539
+rcs_err_first,synth_cells,42936
+rcs_err_first,timed_endpoints,40056
+rcs_err_first,wire_length_um,319627
