@@ -53,7 +53,43 @@ tolerates. The release run, `make signoff` and then
 commit d213734, passed both (run 09), with the same layout as run 08. Nothing
 is pending in signoff/pending. What stays open is listed under known limits.
 
-## Known limits
+## Release 1.1
+
+Release 1.1 adds the ERR_FIRST register at 0x024, which holds the error
+number and source (port, child handle or parent handle) of the first error
+counted since the last read (see the interface, First error). It was made as an
+ECO on the routed layout of release 1.0: the frozen RTL, testbench and scripts
+still build release 1.0, the RTL and testbench changes are the patches in
+`eco/err_first/`, and `make eco-route` applies the change to release 1.0's
+routed database (see the layout guide, Functional ECO). The ECO's own sign-off
+configuration, `signoff/rcs_err_first.toml`, holds the same locked limits, a
+`[frozen]` table against release 1.0's layout and the ECO's goals. Pins, pin
+order, outline, placement, budgets and the clock window are unchanged.
+
+<img src="doc/images/rcs_eco_routed.png" width="300" alt="Routed layout of rcs, release 1.1">
+
+| Target | Limit | Release 1.1 (run 10) | Release 1.0 (run 08) |
+| --- | --- | --- | --- |
+| Setup at SS, `func` | slack at least 0 | +116.5 ps | +120.3 ps |
+| Hold at FF and SS | slack at least 0 | +4.5 ps | +9.4 ps |
+| Both modes (`func`, `shift`) | met | met at SS and FF | met |
+| Clock insertion delay | at most 350 ps | 345.0 ps (`clk`), 331.2 ps (`pclk`) at SS | 341.6 ps, 330.9 ps |
+| Clock skew | at most 80 ps | 21.4 ps at SS | 20.2 ps |
+| Ports beside neighbours at 350 ps (SS) and 205 ps (FF) | met | met, narrowest window 207.0 ps at FF | met, 207.0 ps |
+| Hold buffers | under 10% of cell area | 3.6% (259 um2) | 3.6% (256 um2) |
+| SLVT share of cells | at most 28% | 1.1% (568 of 49,782) | 1.0% |
+| Static IR drop per rail | at most 2.5% | 1.72% VDD (estimate) | 1.71% |
+| Scan chains | at most 500 flops | 24 chains, 409 at most | 361 at most |
+| No cell of release 1.0 moved (ECO goal) | 0 | 0 | |
+| Cells added (ECO goal) | at most 1,500 | 1,089 (133 removed, 0 resized, 2,190 nets rerouted) | |
+| Router and deck violations | none | 0 | 0 |
+
+The equivalence checks prove the ECO's routed netlist against the
+resynthesized patched RTL, and check it against the patched RTL. Twelve compare
+points of the latter, release 1.0's population counts of the error pulses in
+the APB registers, rest on 20,000 random cycles, and none of them is a register
+that the ECO adds or changes (run 10).
+
 
 - Two mutants survive within the bars (run 08, 28 of 30 and 20 of 20 caught).
   Mutant 8 changes the completion crossbar's room compare for child bank 6, so
@@ -83,7 +119,26 @@ is pending in signoff/pending. What stays open is listed under known limits.
 - Macro timing, power and IR drop rest on the abstract, typical-only SRAM model.
 - In the release run the DRC deck judged 52 of the die's 260 windows, and 12
   compare points of the RTL-to-netlist check, in the APB error counters, rest
-  on 20,000 random cycles rather than a proof (run 09).
+  on 20,000 random cycles rather than a proof (run 09). They are population
+  counts of 16 and 24 error pulses, which synthesis builds as adder trees.
+
+Release 1.1 adds these:
+
+- The interface gives no count latency from a cause at the ports to the edge
+  at which an error is counted, so the ranking of errors of different numbers
+  is tested only where the count edge is known: errors of one number at one
+  edge, and errors far enough apart (review row S12). Format errors of several
+  ports of one completion group at one edge are accepted in any order, since
+  the interface leaves that order open.
+- The source of a free-list read with bad parity cannot be provoked from the
+  ports, like the error itself.
+- Hold at FF is 4.5 ps, on the scan links between new registers that the ECO
+  stitched next to each other, against 9.4 ps in release 1.0.
+- The project's floorplan check judges a placed layout, which the ECO does not
+  have. The ECO's outline, pins, pin order and placement are held by sign-off's
+  `[frozen]` check instead.
+- eqcheck ended without a verdict on the ECO's routed netlist (tools/README.rst),
+  so the ECO's equivalence rests on sign-off's checks.
 
 ## Building
 
@@ -94,7 +149,8 @@ the ASAP7 platform under `$FLOW_HOME`. Make `build/` a link to a folder outside
 the checkout before the first run.
 
 The test command is `make test`. It runs sign-off's lock, design, bench,
-coverage and mutant checks, the flow through placement with the floorplan and scan check,
+coverage and mutant checks, the bench on the patched RTL of release 1.1, the
+flow through placement with the floorplan and scan check,
 equivalence of the placed netlist with the RTL, and sign-off's early checks on
 the placed layout.
 
@@ -104,10 +160,12 @@ the placed layout.
 | `make place` | Synthesis, floorplan, grid, scan and placement under `build/flow/` |
 | `make all` | Every stage to the routed, filled GDS and the hand-off views |
 | `make views` | LEF, Liberty and SPEF at SS and FF, netlist, DEF, GDS and SDC under `build/flow/views/` |
-| `make signoff` | `make all`, the whole sign-off run and the project's own scripts |
+| `make signoff` | `make all`, the whole sign-off run and the project's own scripts, for release 1.0 and then for the ECO of release 1.1 |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make vt-mix` | Clock tree by sink group, Vt mix |
 | `make port-window` | Port timing against the neighbours' clock arrivals, both modes at SS and FF |
+| `make eco-route`, `make eco-views` | The ERR_FIRST ECO on release 1.0's routed layout, and its hand-off views, under `build/eco/err_first/` |
+| `make eco-signoff` | The ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
 
 ## Documents
 
