@@ -405,7 +405,7 @@
      queue_empty_request();
      wait_quiet();
      send_token(4, 11'h7F3, edge_count + 4);
-@@ -2578,6 +2629,35 @@
+@@ -2578,6 +2629,62 @@
      check_register(REG_ERR_COUNT);
      check_register(REG_ERR_COUNT);
  
@@ -435,13 +435,40 @@
 +    check_first(ERR_EMPTY, empty_parent);
 +    check_errors();
 +
++    $display("registers: empty request followed at the next edge by a full request");
++    for (int round = 0; round < 4; round++) begin
++      longint    taken;
++      longint    earlier = handshakes;
++      int        full = pick_parent(round);
++      request_t  request;
++      queue_empty_request();
++      empty_parent = last_queued_parent();
++      if (empty_parent == full) begin
++        empty_parent = ~empty_parent;
++        request_q[request_q.size() - 1].data[63:53] = empty_parent;
++      end
++      request.data = request_word(full, 6'd2, 3'd5, 12'hA5C ^ round, 16'h1 << round,
++                                  16'h0100 << round);
++      request.complete = 1;
++      request_q.push_back(request);
++      while (handshakes == earlier) @(cycle_done);
++      taken = last_handshake_edge;
++      while (handshakes == earlier + 1) @(cycle_done);
++      if (last_handshake_edge != taken + 1)
++        fail($sformatf("requests taken at edges %0d and %0d, not at consecutive edges", taken,
++                       last_handshake_edge));
++      wait_quiet();
++      check_first(ERR_EMPTY, empty_parent);
++    end
++    check_errors();
++
 +    $display("registers: ERR_FIRST read in the cycles around an error");
 +    first_sweep();
 +
      $display("registers: ERR_COUNT and ERR_FLAGS read and cleared under a stream of errors");
      error_stream();
  
-@@ -2588,6 +2668,53 @@
+@@ -2588,6 +2695,53 @@
      check_all_registers();
    endtask
  
@@ -495,7 +522,7 @@
    // Send one empty request per cycle while ERR_COUNT is read and ERR_FLAGS cleared. Each
    // error must be counted by one read, and the flag must stay set after the clear.
    task automatic error_stream();
-@@ -2656,6 +2783,56 @@
+@@ -2656,6 +2810,115 @@
  
    // provoke errors
  
@@ -549,10 +576,69 @@
 +    check_errors();
 +  endtask
 +
++  // Send bursts of tokens with bad parity on one or two ports of a group while ERR_FIRST is read
++  // back to back. A port that sends in consecutive cycles has two tokens queued at once, which
++  // the group reads together, so it reports one format error and holds the other for the next
++  // edge. The burst starts 8 edges later in each round, across the length of one APB read, so
++  // that some read clears ERR_FIRST between the two.
++  task automatic format_bursts(int first_port, int second_port, int count, int rounds);
++    int        ports [$];
++    bit [31:0] allowed [$];
++    bit [31:0] value;
++    bit        refused;
++    bit        dropped;
++    int        sent;
++    int        valid = 0;
++    int        reads = 0;
++    ports.push_back(first_port);
++    if (second_port >= 0) ports.push_back(second_port);
++    sent = count * ports.size();
++    foreach (ports[i]) allowed.push_back(first_word(ERR_FORMAT, ports[i]));
++    wait_quiet();
++    check_errors();
++    for (int round = 0; round < rounds; round++) begin
++      bit done = 0;
++      fork
++        begin
++          wait_edges(8 * round);
++          foreach (ports[i])
++            for (int n = 0; n < count; n++)
++              send_raw(ports[i], token_word(rng.below(HANDLES), ports[i]) ^ 32'h8000_0000,
++                       edge_count + 1, 0);
++          wait_quiet();
++          done = 1;
++        end
++        while (!done) begin
++          apb_access(0, REG_ERR_FIRST, 0, value, refused, dropped);
++          reads++;
++          if (value[31]) valid++;
++          if (refused || dropped || (value != 0 && !(value inside {allowed})))
++            fail($sformatf("ERR_FIRST reads %s in a burst of format errors from port %0d",
++                           first_text(value), first_port));
++        end
++      join
++
++      // collect the last error and the count
++      apb_access(0, REG_ERR_FIRST, 0, value, refused, dropped);
++      reads++;
++      if (value[31]) valid++;
++      if (value != 0 && !(value inside {allowed}))
++        fail($sformatf("ERR_FIRST reads %s after a burst of format errors", first_text(value)));
++      model.clear_first();
++      read_register(REG_ERR_COUNT, value, refused);
++      if (value != sent)
++        fail($sformatf("ERR_COUNT reads %0d after a burst of %0d format errors", value, sent));
++    end
++    check_credits_home();
++    $display("errors: %0d bursts of %0d format errors on %0d port(s) from %0d, %0d of %0d ERR_FIRST reads valid",
++             rounds, sent, ports.size(), first_port, valid, reads);
++    check_errors();
++  endtask
++
    // stall the block with rel_ready low
    task automatic errors_stall();
      longint start;
-@@ -2708,16 +2885,36 @@
+@@ -2708,16 +2971,36 @@
      send_raw(5, token_word(11'h005, 5), at, 1);
      send_raw(9, token_word(11'h009, 9), at, 1);
      wait_edges(60);
@@ -589,7 +675,7 @@
      check_errors();
      check_errors();
  
-@@ -2737,11 +2934,32 @@
+@@ -2737,16 +3020,80 @@
      send_raw(3, token_word(child, 3) ^ 32'h8000_0000, edge_count + 4, 0);
      wait_quiet();
      check_credits_home();
@@ -622,7 +708,55 @@
      check_errors();
      send_token(3, child, edge_count + 4);
      send_token(7, child, edge_count + 4);
-@@ -2778,6 +2996,19 @@
+     wait_released(parent);
+ 
++    $display("errors: bursts of format errors on one port of each group");
++    format_bursts(1, -1, 9, 6);
++    format_bursts(6, -1, 9, 6);
++    format_bursts(11, -1, 9, 6);
++    format_bursts(13, -1, 9, 6);
++    $display("errors: bursts of format errors on two ports of one group, in groups 0 and 3");
++    format_bursts(1, 2, 8, 6);
++    format_bursts(12, 15, 8, 6);
++
++    $display("errors: token from a port whose bit is clear to a child with bad parity");
++    wait_quiet();
++    check_errors();
++    write_register(REG_ERR_FLAGS, 32'h1FF);
++    for (int round = 0; round < 2; round++) begin
++      bit [31:0] value;
++      bit        refused;
++      int        owner = round == 0 ? 5 : 14;
++      int        other = round == 0 ? 12 : 1;
++      parent = pick_parent(-1);
++      bitmaps.delete();
++      bitmaps.push_back(16'h1 << owner);
++      write_register(REG_INJECT, 32'h1);
++      queue_parent(parent, bitmaps, 0, 0);
++      wait_children(parent, 1);
++      child = children_of[parent][0];
++      send_token(other, child, edge_count + 4);
++      wait_quiet();
++
++      // keep the child away from later release_held calls
++      foreach (held_q[i])
++        if (held_q[i] == child) begin
++          held_q.delete(i);
++          break;
++        end
++      read_register(REG_ERR_COUNT, value, refused);
++      if (value != 1) fail($sformatf("ERR_COUNT reads %0d for one token, expected 1", value));
++      read_register(REG_ERR_FLAGS, value, refused);
++      if (value != 32'h10) fail($sformatf("ERR_FLAGS reads 0x%03h, expected 0x010", value));
++      check_first(ERR_CHILD_PARITY, child);
++      write_register(REG_ERR_FLAGS, 32'h1FF);
++      check_errors();
++    end
++
+     $display("errors: tokens with reserved bits set are taken");
+     parent = pick_parent(-1);
+     bitmaps.delete();
+@@ -2778,6 +3125,19 @@
      wait_quiet();
      check_errors();
  
@@ -642,7 +776,7 @@
      $display("errors: duplicate token, the release carries the error bit");
      parent = pick_parent(-1);
      bitmaps.delete();
-@@ -2794,6 +3025,7 @@
+@@ -2794,6 +3154,7 @@
      wait_released(parent);
      if (!model.release_data[parent][26]) fail("model release lacks the error bit");
      wait_quiet();
@@ -650,7 +784,7 @@
      check_errors();
  
      $display("errors: child parity in every child bank");
-@@ -2817,15 +3049,25 @@
+@@ -2817,15 +3178,25 @@
      orphan.complete = 1;
      request_q.push_back(orphan);
      wait_quiet();
