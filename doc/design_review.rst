@@ -113,12 +113,12 @@ named by their ``+test`` value, and the ECO's runs apply to the patched RTL.
      - Two ports of one completion group send only bad-parity tokens. If two-token reads went on while format errors were held, the held count would grow by one an edge and overflow the two-entry port queue of ERR_FIRST.
      - serious
      - No fault of the design: release 1.0's read rule issues no read while a format error is held, so a group holds at most two. The plan now states the rule and that it sizes ``pend_port_q``.
-     - Assertion ``a_err_bound`` in every run; ``errors`` (two ports of one group sending bad tokens back to back, ERR_COUNT and the port of each ERR_FIRST checked)
+     - Assertion ``a_err_bound`` in every run; ``errors`` (bursts of bad tokens on one port of each group and on two ports of groups 0 and 3, ERR_COUNT and the port of each ERR_FIRST read checked; the held-error branches are covered)
    * - S9
      - An empty request followed at the next edge by a full one: if the empty-request pulse came a cycle after ``alloc_parent``, ERR_FIRST would report the full request's parent.
      - serious
      - No fault of the design: the pulse and ``alloc_parent`` both come from the request register in the same cycle. The plan now says so.
-     - ``errors`` (empty request followed at once by a full request)
+     - ``registers`` (empty requests each followed at the next edge by a full request with another parent)
    * - S10
      - ERR_FIRST must read zero while its valid bit is low, but the stage fields have no reset. With idle selection picking group 0, a read after a clear could return a stale source.
      - moderate
@@ -138,7 +138,7 @@ named by their ``+test`` value, and the ECO's runs apply to the patched RTL.
      - A token names a live child with bad parity whose port bit is clear. The error table did not say whether errors 3 and 4 both count.
      - moderate
      - The interface states that one operation counts at most one error and that parity is checked first.
-     - ``errors`` (INJECT child parity, then a token: error 4 alone)
+     - ``errors`` (INJECT child parity with one port bit, then a token from another port: ERR_COUNT +1, ERR_FLAGS bit 4 alone, error 4 with the child's handle)
    * - S14
      - An APB reset drops a read of ERR_FIRST that the core has already taken, so the error is cleared and lost, while the interface said that an APB reset leaves ERR_FIRST as it is.
      - minor

@@ -175,3 +175,12 @@ typical-only Liberty and are estimates.
      - 0
      - 7,238
      - Run 10: ERR_FIRST as an ECO on release 1.0
+   * - 11, release 1.1
+     - whole sign-off of both levels and release run, PASS
+     - +116.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 7,238
+     - Run 11: release 1.1

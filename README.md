@@ -66,9 +66,17 @@ configuration, `signoff/rcs_err_first.toml`, holds the same locked limits, a
 `[frozen]` table against release 1.0's layout and the ECO's goals. Pins, pin
 order, outline, placement, budgets and the clock window are unchanged.
 
+Release 1.1 is signed off: `make signoff` from a clean checkout of commit
+cf65f47 gave SIGNOFF PASS for `signoff/rcs.toml` and `signoff/rcs_err_first.toml`,
+and every project script passed on both layouts. `signoff run
+signoff/rcs_err_first.toml --release` then passed on commit 19cc6ca, which adds
+three testbench checks (run 11). The layout is run 10's layout d, and
+`make eco-views` writes its hand-off views. Nothing is pending in
+signoff/pending.
+
 <img src="doc/images/rcs_eco_routed.png" width="300" alt="Routed layout of rcs, release 1.1">
 
-| Target | Limit | Release 1.1 (run 10) | Release 1.0 (run 08) |
+| Target | Limit | Release 1.1 (runs 10, 11) | Release 1.0 (run 08) |
 | --- | --- | --- | --- |
 | Setup at SS, `func` | slack at least 0 | +116.5 ps | +120.3 ps |
 | Hold at FF and SS | slack at least 0 | +4.5 ps | +9.4 ps |
@@ -139,6 +147,14 @@ Release 1.1 adds these:
   `[frozen]` check instead.
 - eqcheck ended without a verdict on the ECO's routed netlist (tools/README.rst),
   so the ECO's equivalence rests on sign-off's checks.
+- Mutant draws with other seeds catch 25 (seed 2) and 23 (seed 4) of 30, under
+  the bar of 26, on survivors in release 1.0's logic: the completion group's
+  two-token read, reset values of registers written before they are read, the
+  crossbar's lane order and the parent conflict queue's write address (run 11).
+  Every mutant drawn in the ERR_FIRST logic was caught. The default draw, which
+  sign-off uses, catches 28 and 20 of 20.
+- Five DRC draws on the release 1.1 GDS together judged 145 of the die's 260
+  windows (run 11).
 
 ## Building
 
