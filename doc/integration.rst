@@ -30,6 +30,13 @@ abstract LEF is unchanged but for the ECO's cells, which it does not show.
 The scan chains keep their ports, and 11 of them grow, to at most 409
 registers.
 
+The ECO adds 200 sinks to the clock tree. At SS the latest ``clk`` sink moves
+from 341.6 to 345.0 ps and the mean register arrival from 305.7 to 309.7 ps, and
+at FF the mean from 178.5 to 181.3 ps. The windows of neighbour arrivals in
+the tables below move by 4.8 ps at most (the lower end for ``rel_`` at SS, now
+228.0 ps), and the narrowest, the APB outputs at FF, still ends at 207.0 ps.
+Figures of release 1.1 are from runs 10 and 11.
+
 Views
 -----
 
