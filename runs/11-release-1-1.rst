@@ -95,9 +95,11 @@ DRC over several draws
 Each DRC run judges 52 of the die's 260 windows of 10 um, as sign-off's note
 says (``the deck ran on 52 of the die's 260 windows; --seed draws others``). On
 the release GDS the release run's draw and further draws with ``--seed`` 2 to
-5, each with its own out folder, all passed. Their window files, compared with
-their timestamps left out, hold 145 distinct windows of the 260 (56%): draws
-overlap by 12 to 22 windows.
+9, each with its own out folder (``build/signoff/err_first.drc_N``), all passed,
+with no marker beyond a stock block's. Their window files, compared with their
+timestamps left out, hold 172 distinct windows of the 260 (66%), since draws
+overlap by 8 to 22 windows. The first five draws held 145. The other 88
+windows were not judged.
 
 Not run
 -------

@@ -153,8 +153,8 @@ Release 1.1 adds these:
   crossbar's lane order and the parent conflict queue's write address (run 11).
   Every mutant drawn in the ERR_FIRST logic was caught. The default draw, which
   sign-off uses, catches 28 and 20 of 20.
-- Five DRC draws on the release 1.1 GDS together judged 145 of the die's 260
-  windows (run 11).
+- Nine DRC draws on the release 1.1 GDS, all clean, together judged 172 of the
+  die's 260 windows; 88 were not judged (run 11).
 
 ## Building
 
