@@ -13,7 +13,7 @@ STAMP = scripts/stamp
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: all views synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
+.PHONY: all views view-timing synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
         vt-mix port-window report-cases picture equivalence early flow-check flow-check-cases ci-flow signoff-source test tcl clean-flow FORCE
 
 # Each stage runs when the content of what it reads changes: its script, the files before it
@@ -146,24 +146,58 @@ flow-check-cases: $(FLOW_DIR)/detail_place.odb
 ci-flow: $(FLOW_DIR)/scan_stitch.odb
 	$(call layout_shown,ci_checks)
 
-# hand-off views: netlist, DEF and GDS of the final layout, and for each corner, in a session
-# of its own, the extracted SPEF and the timing model; the abstract and the constraints once
+# hand-off views: netlist, DEF and GDS of the final layout, for each corner the extracted SPEF,
+# and for each mode and corner, in a session of its own, the timing model; the abstract and the
+# constraints once
 VIEWS_DIR = $(FLOW_DIR)/views
 views: $(VIEWS_DIR)/rcs.lef
 
 $(STAMPS)/views.sum: FORCE $(FLOW_DIR)/final.odb
-	@$(STAMP) $@ flow/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/final.def -- \
+	@$(STAMP) $@ flow/views.tcl flow/model_corrections.py $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/final.def -- \
 	    $(call values,LIB_FILES FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES PLATFORM_DIR)
 
+VIEW_SESSIONS = func:slow shift:slow func:fast shift:fast
+MODEL_SETUP_MARGIN = 12
 $(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow $(call layout_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_slow.log 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
-	VIEW_CORNER=fast $(call layout_script,flow/views.tcl) > $(FLOW_DIR)/logs/views_fast.log 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
+	for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%%:*}; corner=$${session#*:}; log=$(FLOW_DIR)/logs/views_$${mode}_$$corner.log; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call layout_script,flow/views.tcl) > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	    model=$(VIEWS_DIR)/rcs_$$corner.lib; sdc=$(SDC_FILE); \
+	    if [ $$mode = shift ]; then model=$(VIEWS_DIR)/rcs_shift_$$corner.lib; sdc=$(SHIFT_SDC_FILE); fi; \
+	    python3 flow/model_corrections.py --sdc $$sdc --setup-margin $(MODEL_SETUP_MARGIN) $$model || exit 1; \
+	done
 	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS_DIR)/
 	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
+
+# The timing models against the flat routed block and its SPEF, both in a slice harness whose
+# outside registers are clocked at the neighbours' figure, for each mode at each corner. The
+# flat run also refuses a SPEF that does not match the routed netlist. The integration notes
+# give the reason for the tolerance, in ps. It reads the views of VIEWS_DIR as they stand.
+VIEW_TIMING_DIR ?= $(FLOW_DIR)/reports/view_timing
+VIEW_TIMING_RUNS ?= func:slow:$(NEIGHBOUR_ARRIVAL_SLOW) func:fast:$(NEIGHBOUR_ARRIVAL_FAST) \
+                    shift:slow:$(NEIGHBOUR_ARRIVAL_SLOW) shift:fast:$(NEIGHBOUR_ARRIVAL_FAST)
+VIEW_TIMING_TOLERANCE = 3
+timer_script = sta -no_splash -exit $(1)
+view-timing:
+	@mkdir -p $(VIEW_TIMING_DIR); status=0; \
+	for run in $(VIEW_TIMING_RUNS); do \
+	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; arrival=$${rest#*:}; \
+	    base=$(VIEW_TIMING_DIR)/$$mode.$$corner; ran=1; \
+	    pids=; for way in model flat; do \
+	        VIEW_TIMING_VIEWS=$(VIEWS_DIR) VIEW_TIMING_MODE=$$mode VIEW_TIMING_CORNER=$$corner \
+	        VIEW_TIMING_WAY=$$way VIEW_TIMING_NEIGHBOUR=$$arrival VIEW_TIMING_OUT=$$base.$$way.tsv \
+	            $(call timer_script,scripts/view_timing.tcl) > $$base.$$way.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || { status=1; ran=0; }; done; \
+	    grep -h "^view timing: \(SPEF\|parasitics\)\|^FAIL\|^failed" $$base.model.log $$base.flat.log; \
+	    [ $$ran = 1 ] && { scripts/view_timing_compare --model $$base.model.tsv --flat $$base.flat.tsv \
+	        --tolerance $(VIEW_TIMING_TOLERANCE) --out $$base.txt \
+	        --title "rcs timing model against the flat block, $$mode mode, $$corner corner, neighbours at $$arrival ps" \
+	        || status=1; }; echo; \
+	done; exit $$status
 
 # every stage from the RTL to the GDS, the hand-off views and the picture of the routed layout
 all: gds views routed-picture
@@ -173,7 +207,7 @@ all: gds views routed-picture
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-routed \
-              scan-shift-cases reset-sim reset-sim-cases
+              scan-shift-cases reset-sim reset-sim-cases view-timing abstract-check gds-abstract-check view-cases
 signoff: all
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -395,9 +429,10 @@ eco-all: eco-gds eco-views eco-picture
 # patched RTL, its synthesis and the routed netlist. The floorplan check judges a placed layout,
 # which the ECO does not have; its outline, pins and placement are held by [frozen] instead.
 .PHONY: eco-all eco-signoff eco-bench eco-clock-report eco-port-window eco-vt-mix \
-        eco-scan-shift eco-reset-sim
+        eco-scan-shift eco-reset-sim eco-view-timing eco-abstract-check eco-gds-abstract-check
 ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ECO_NAME)
-ECO_OWN_CHECKS ?= eco-clock-report eco-port-window eco-vt-mix eco-scan-shift eco-reset-sim
+ECO_OWN_CHECKS ?= eco-clock-report eco-port-window eco-vt-mix eco-scan-shift eco-reset-sim eco-view-timing \
+                  eco-abstract-check eco-gds-abstract-check
 eco-signoff: eco-all
 	signoff run signoff/rcs_$(ECO_NAME).toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_DIR); status=$$?; \
 	    for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -411,6 +446,15 @@ eco-port-window: eco-route
 
 eco-vt-mix: eco-route
 	$(ECO_MAKE) vt-mix
+
+eco-view-timing: eco-views
+	$(ECO_MAKE) view-timing
+
+eco-abstract-check: eco-views
+	$(ECO_MAKE) abstract-check
+
+eco-gds-abstract-check: eco-views
+	$(ECO_MAKE) gds-abstract-check
 
 eco-scan-shift: eco-route
 	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v \
@@ -429,3 +473,36 @@ eco-reset-sim: eco-route
 ECO_BENCH_CHECKS ?= design,bench
 eco-bench: eco-source
 	signoff run signoff/rcs_$(ECO_NAME).toml --only $(ECO_BENCH_CHECKS) --out $(BUILD)/signoff/$(ECO_NAME).source
+
+# ----------------------------------------------------------------------------------------------
+# Read-back of the hand-off views: the abstract against the routed netlist and DEF, with its pins
+# routed out of an empty die, and the GDS against the abstract. Each reads the views of
+# VIEWS_DIR, release 1.0's unless given, as in: make abstract-check VIEWS_DIR=DIR
+
+.PHONY: abstract-check gds-abstract-check view-cases
+
+VIEW_CHECK_DIR ?= $(BUILD)/viewcheck/$(patsubst $(BUILD)/%,%,$(VIEWS_DIR))
+
+# Run a check with its output shown and kept in VIEW_CHECK_DIR/NAME.log. A run that ends in
+# error without naming a check fails as "run": $(call view_check,NAME,COMMAND)
+define view_check
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@{ VIEWS_DIR=$(VIEWS_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) $(2); echo $$? > $(VIEW_CHECK_DIR)/$(1).status; } 2>&1 \
+	    | tee $(VIEW_CHECK_DIR)/$(1).log
+	@status=$$(cat $(VIEW_CHECK_DIR)/$(1).status); \
+	    if [ $$status != 0 ] && ! grep -q "^failed: " $(VIEW_CHECK_DIR)/$(1).log; then \
+	        echo "FAIL run: $(1) ended with status $$status"; echo "failed: run"; fi; \
+	    exit $$status
+endef
+
+# The trial route keeps to four threads, so that its runs repeat.
+abstract-check: NUM_CORES = 4
+abstract-check:
+	$(call view_check,abstract,$(call layout_script,scripts/check_abstract.tcl))
+
+gds-abstract-check:
+	$(call view_check,gds_abstract,$(KLAYOUT_PYTHON) scripts/check_gds_abstract.py)
+
+# the bad views that the two checks must refuse
+view-cases:
+	tests/view_cases
