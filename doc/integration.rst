@@ -37,14 +37,30 @@ the tables below move by 4.8 ps at most (the lower end for ``rel_`` at SS, now
 228.0 ps), and the narrowest, the APB outputs at FF, still ends at 207.0 ps.
 Figures of release 1.1 are from runs 10 and 11.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 re-issues release 1.1's views, with nothing else changed. Its
+timing models carry the derates in the output and clock tree arcs and a margin
+of 12 ps on input setup checks, and there are models of scan shift too. Its
+abstract covers M1 to M7 but for the pins' access. Read the release 1.1.1 views
+in place of release 1.1's. The sections below describe them and the checks that
+read them back (run 12).
+
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/flow/views/`` from the
 routed database, and ``make signoff`` builds them too. Each timing model is
-written in a session with only its own corner loaded, on the wires extracted in
-that session, and from the constraints without their port drivers, because a
-model would otherwise count the driver of the clock port into every arc.
+written in a session with only its own corner loaded, on the wires extracted
+for that corner, and from the mode's constraints without their port drivers,
+because a model would otherwise count the driver of the clock port into every
+arc. The layout tool's model writer leaves the constraints' derates out of the
+output and clock tree arcs, and ``flow/model_corrections.py`` puts them back
+(0.95 early, 1.05 late). It also adds 12 ps to every input setup check, since
+the writer's setup checks of a few completion inputs came out up to 9.8 ps
+kinder than the block. The abstract's obstructions cover M1 to M7 whole, but
+for an opening of two track pitches round each pin, and the M8 supply straps.
 
 .. list-table::
    :header-rows: 1
@@ -55,18 +71,116 @@ model would otherwise count the driver of the clock port into every arc.
    * - ``final.odb``
      - Routed database, filled
    * - ``rcs.lef``
-     - Abstract: outline, pins and obstructions
+     - Abstract: outline, pins, supply pins on M9, and obstructions
    * - ``final.gds``
      - Layout, merged with the cells' layouts (the SRAM macros are abstract)
    * - ``final.def``, ``final.v``
      - Routed layout and its netlist
    * - ``rcs_slow.lib``, ``rcs_fast.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF
+     - Timing models of functional mode at SS (0.63 V, 100 C) and FF
+   * - ``rcs_shift_slow.lib``, ``rcs_shift_fast.lib``
+     - Timing models of scan shift at SS and FF, with ``scan_en`` high and
+       both clocks at 10 ns
    * - ``rcs_slow.spef``, ``rcs_fast.spef``
      - Extracted parasitics (ASAP7 has one set of RC rules for both corners)
    * - ``rcs_func.sdc``, ``rcs_shift.sdc``
-     - The block's constraints in each mode, and ``rcs_func_undriven.sdc``, the
-       functional constraints without port drivers that the models come from
+     - The block's constraints in each mode, and ``rcs_func_undriven.sdc``
+       and ``rcs_shift_undriven.sdc``, the same without port drivers, which
+       the models come from
+
+Time the scan and APB ports of a slice top in shift mode with the shift models,
+and the functional ports with the functional ones. In the shift models the
+functional ports have no checks, and in the functional models the scan ports
+have none, as the block's constraints of each mode leave them static.
+
+Reading the views back
+----------------------
+
+Four checks read the views back, on the views of each release, and ``make
+signoff`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - What it does
+   * - ``make view-timing``
+     - Times the block in a slice harness twice, once as its timing model and
+       once flat as its routed netlist with its SPEF, for each mode at each
+       corner, and compares the slack through every port. It fails where the
+       model is kinder than the flat block by more than 3 ps at any port, and
+       where the SPEF names a net or pin that the netlist lacks or leaves a
+       driven net without parasitics.
+   * - ``make abstract-check``
+     - Reads the abstract with the kit's technology LEF: outline, one pin for
+       each port of the routed netlist, pin shapes, sides and order against
+       the routed DEF, no signal pin above M7 and nothing above M7 but the
+       supply straps, and M1 to M7 closed but for the pins' access. It then
+       places the block in an empty die and routes every pin to the die's
+       edge on M2 to M7.
+   * - ``make gds-abstract-check``
+     - The GDS against the abstract: outline, pin shapes, and each pin's
+       label on a shape of its own pin.
+   * - ``make view-cases``
+     - Five bad views that the checks must refuse: a pin moved and one
+       missing, a pin on the wrong edge, a label off its pin, a model arc 10%
+       faster and a SPEF without one net.
+
+The harness clocks one outside register (DFFHQNx1) for each port bit at the
+neighbours' figure, 350 ps at SS and 205 ps at FF. Each input is driven
+through a BUFx2 and each wire carries the constraints' 10 fF, as the block's
+constraints assume, and each clock pin is driven through a BUFx2 too. The
+harness's own wires have no parasitics, and the flat run times the SPEF's port
+nets up to the port only, so the model reads output hold up to 2.4 ps kinder
+and output setup up to 3.7 ps harsher than the flat block. The tolerance of
+3 ps covers that. Input setup reads 11 to 17 ps harsher in the model, which is
+the added margin, and the inputs have over 500 ps of setup slack there.
+
+.. list-table:: Worst slack in the harness, flat block of release 1.1.1, in ps (run 12)
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``cmp_`` in / out
+     - 556.5 / 777.7
+     - 193.7 / 24.1
+     - 795.0 / 905.8
+     - 91.2 / 7.8
+   * - ``rep_`` in / out
+     - 720.6 / 689.2
+     - 210.0 / 6.3
+     - 892.4 / 872.7
+     - 98.3 / 1.5
+   * - ``rel_`` in / out
+     - 683.1 / 828.8
+     - 212.4 / 6.4
+     - 869.8 / 945.2
+     - 100.4 / -1.4
+   * - ``apb_`` in / out
+     - 9532.9 / 9831.5
+     - 188.2 / -0.2
+     - 9723.8 / 9906.8
+     - 96.0 / -10.3
+   * - ``scan_`` in / out, shift
+     - 9632.2 / 9793.8
+     - 190.8 / 18.6
+     - 9788.2 / 9875.6
+     - 92.7 / 2.1
+
+The outputs hold only a few ps at the neighbours' figure. The APB outputs miss
+it by 10.3 ps at FF and 0.2 ps at SS, and ``rel_`` by 1.4 ps at FF, where the
+port windows above leave room. Release 1.0's views give figures within 12 ps of
+these, and the same hold misses within 1.2 ps. The port windows come from the constraints,
+which take the neighbour's hold time as zero and count the clock pin's driver
+as a driving cell, while the harness has the neighbour's register (about 7 ps
+of hold at SS) and the clock pin's buffer as cells. Clock the APB master's port
+registers no later than 194 ps at FF and 349 ps at SS and the buffer manager's
+no later than 203 ps at FF, or add hold delay on those outputs at the top. A
+top that you time with the models sees the same figures within the tolerance.
 
 Placement and pins
 ------------------
@@ -320,13 +434,11 @@ and scan check, scan shift through every chain, the four-state reset
 simulation on the RTL and on the synthesized and placed netlists, the clock
 report, the port window and the Vt mix.
 
-The DRC deck judged 52 of the die's 260 windows in the release run, and 12
-compare points of the RTL-to-netlist check, in the APB error counters, rest on
-20,000 random cycles rather than a proof. No tool read back the abstract LEF,
-the two timing models or the SPEF files, so they are checked only by the
-session that wrote them. The SRAM macros have no
-layout, so the GDS holds them as empty cells and neither DRC nor LVS looks
-inside them. The drop is static, and the power comes from a simulation without
-cell delays, which leaves out glitches. Flat timing of the block inside the
-slice top has not been run; a top built from the timing models should leave a
-few ps of hold margin at the ports.
+The DRC deck judges 52 of the die's 260 windows in a run, and 12 compare
+points of the RTL-to-netlist check, in the APB error counters, rest on 20,000
+random cycles rather than a proof. The view checks above read back the
+abstract, the timing models and the SPEF, and time the block flat in a slice
+harness, but not in the real slice top, whose wires and neighbours are not
+known here. The SRAM macros have no layout, so the GDS holds them as empty
+cells and neither DRC nor LVS looks inside them. The drop is static, and the
+power comes from a simulation without cell delays, which leaves out glitches.

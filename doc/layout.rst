@@ -550,14 +550,21 @@ so its cell stays empty, and the script fails on any other cell without a
 layout. ``flow/picture.tcl`` and ``flow/palette.py`` draw
 ``build/flow/rcs_routed.png``, 800 pixels wide in 256 colors.
 
-``make views`` runs ``flow/views.tcl`` once for each corner, each in a session
-with only that corner's libraries, since a session with both would give the
-fast model the slow clock-to-output. It extracts the routed wires, writes the
-SPEF and reads it back, since the timer sees extracted wires only through a
-SPEF, and writes the timing model from the constraints without their port
-drivers. At the slow corner it also writes the abstract LEF. The target then
-copies the routed database, DEF, netlist, GDS and the constraints of both modes
-beside them. The integration notes list the views.
+``make views`` runs ``flow/views.tcl`` once for each mode at each corner, each
+in a session with only that corner's libraries, since a session with both would
+give the fast model the slow clock-to-output. The functional session extracts
+the routed wires, writes the SPEF, and each session reads it back, since the
+timer sees extracted wires only through a SPEF. Each writes the mode's timing
+model from its constraints without their port drivers, and
+``flow/model_corrections.py`` then puts the derates into the output and clock
+tree arcs, which the writer leaves out, and adds 12 ps to every input setup
+check (run 12). At the slow corner the functional session also writes the
+abstract LEF and replaces its obstructions by a cover of M1 to M7, open two
+track pitches round each pin, and the M8 supply straps. The target then copies
+the routed database, DEF, netlist, GDS and the constraints of both modes beside
+them. The integration notes list the views and the checks that read them back
+(``make view-timing``, ``make abstract-check``, ``make gds-abstract-check`` and
+``make view-cases``).
 
 Functional ECO: ERR_FIRST
 -------------------------
