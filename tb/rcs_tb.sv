@@ -224,6 +224,7 @@ module rcs_tb;
   bit [31:0]   apb_got_data;
   bit          apb_got_error;
   bit          apb_got_dropped;
+  bit          apb_hold_in_reset;
   int          apb_completed;
   bit          drive_psel;
   bit          drive_penable;
@@ -312,12 +313,12 @@ module rcs_tb;
       "hazard": watchdog_ns = 20_000.0;
       "ready_stream": watchdog_ns = 15_000.0;
       "workload": watchdog_ns = 40_000.0;
-      "hammer": watchdog_ns = 40_000.0;
+      "hammer": watchdog_ns = 150_000.0;
       "apb_reset": watchdog_ns = 40_000.0;
-      "errors": watchdog_ns = 50_000.0;
+      "errors": watchdog_ns = 80_000.0;
       "backpressure": watchdog_ns = 60_000.0;
       "registers": watchdog_ns = 60_000.0;
-      "freelist": watchdog_ns = 90_000.0;
+      "freelist": watchdog_ns = 120_000.0;
       "core_reset": watchdog_ns = 200_000.0;
       default: watchdog_ns = 60_000.0;
     endcase
@@ -381,6 +382,13 @@ module rcs_tb;
       reset_low_edges = 0;
       if (core_down) begin
         reset_high_edges++;
+
+        // a pulse of one period enters reset at the edge after it
+        if (reset_high_edges == 1 && !reset_entered) begin
+          reset_entered = 1;
+          reset_enter_edge = edge_count;
+          reset_enter_time = $realtime;
+        end
         if (reset_high_edges == 2) begin
           reset_exit_edge = edge_count;
           sweep_end_edge = edge_count + SWEEP_CYCLES;
@@ -388,7 +396,7 @@ module rcs_tb;
         if (reset_high_edges > 2 && edge_count > sweep_end_edge) core_down = 0;
       end
     end
-    hold_low = core_down && reset_entered && !(rst_n !== 1'b1 && reset_low_edges == 2);
+    hold_low = core_down && reset_entered && edge_count != reset_enter_edge;
 
     // check outputs low in reset and sweep
     if (hold_low) begin
@@ -647,11 +655,12 @@ module rcs_tb;
 
   // build requests
 
-  function automatic int pick_parent(int bank);
+  function automatic int pick_parent(int bank, int half = -1);
     int handle;
     for (int tries = 0; tries < 64; tries++) begin
       handle = rng.below(HANDLES);
       if (bank >= 0) handle = (handle & ~7) | bank;
+      if (half >= 0) handle = (handle & ~8) | (half << 3);
       if (!parent_used[handle]) begin
         parent_used[handle] = 1;
         parents_used++;
@@ -662,6 +671,7 @@ module rcs_tb;
     for (int i = 0; i < HANDLES; i++) begin
       handle = i;
       if (bank >= 0 && (handle & 7) != bank) continue;
+      if (half >= 0 && (handle >> 3 & 1) != half) continue;
       if (!parent_used[handle]) begin
         parent_used[handle] = 1;
         parents_used++;
@@ -785,6 +795,14 @@ module rcs_tb;
     return moved;
   endfunction
 
+  function automatic void forget_held(bit [10:0] handle);
+    foreach (held_q[i])
+      if (held_q[i] == handle) begin
+        held_q.delete(i);
+        return;
+      end
+  endfunction
+
   // wait for the block
 
   task automatic wait_edges(int count);
@@ -904,6 +922,7 @@ module rcs_tb;
     if (presetn !== 1'b1) begin
       apb_low_edges++;
       if (apb_low_edges >= 4 && apb_pready !== 1'b0) fail("apb_pready high while presetn is low");
+      if (apb_hold_in_reset) return;
       if (apb_phase != 0) begin
         apb_got_dropped = 1;
         apb_got_error = 0;
@@ -1197,6 +1216,7 @@ module rcs_tb;
     apb_phase = 0;
     apb_low_edges = 0;
     apb_completed = 0;
+    apb_hold_in_reset = 0;
     drive_psel = 0;
     drive_penable = 0;
     drive_pwrite = 0;
@@ -1664,6 +1684,90 @@ module rcs_tb;
     wait_quiet();
   endtask
 
+  // make a child of all sixteen ports in one child bank, and complete the others made beside it
+  task automatic child_in_bank(int bank, output bit [10:0] child, output int parent);
+    int parents [$];
+    for (int tries = 0; tries < 8; tries++) begin
+      parents.delete();
+      for (int i = 0; i < 8; i++) begin
+        bit [15:0] bitmaps [$];
+        parents.push_back(pick_parent(4));
+        bitmaps.push_back(16'hFFFF);
+        queue_parent(parents[i], bitmaps, 0, 0);
+      end
+      foreach (parents[i]) wait_children(parents[i], 1);
+      parent = -1;
+      foreach (parents[i]) begin
+        bit [10:0] handle = children_of[parents[i]][0];
+        forget_held(handle);
+        if (handle[2:0] == bank && parent < 0) begin
+          child = handle;
+          parent = parents[i];
+        end else owe_child(handle, 16'hFFFF);
+      end
+      if (parent >= 0) return;
+    end
+    fail($sformatf("no child landed in child bank %0d", bank));
+  endtask
+
+  // Stall one child bank. With rel_ready held low, children of parents in parent bank 0 complete
+  // until the release path and that bank's conflict queue are full and child-done entries wait
+  // in the child banks. Two children of the stalled bank then complete, and with its child-done
+  // buffer full it issues no token operation until rel_ready rises. Further children that land
+  // in it are left for later.
+  task automatic stall_child_bank(int bank, ref bit [10:0] spare [$]);
+    int        parents [$];
+    bit [10:0] blockers [$];
+    int        fillers = 0;
+    release_mode = READY_HELD_LOW;
+    while (fillers < 16 || blockers.size() < 2) begin
+      parents.delete();
+      for (int i = 0; i < 8; i++) begin
+        bit [15:0] bitmaps [$];
+        parents.push_back(pick_parent(0));
+        bitmaps.push_back(16'h1 << rng.below(PORTS));
+        queue_parent(parents[i], bitmaps, 0, 0);
+      end
+      foreach (parents[i]) wait_children(parents[i], 1);
+      foreach (parents[i]) begin
+        bit [10:0] handle = children_of[parents[i]][0];
+        forget_held(handle);
+        if (handle[2:0] != bank) begin
+          owe_child(handle, model.child_bitmap[handle]);
+          fillers++;
+        end else if (blockers.size() < 2) blockers.push_back(handle);
+        else spare.push_back(handle);
+      end
+    end
+    wait_edges(40);
+    foreach (blockers[i]) begin
+      owe_child(blockers[i], model.child_bitmap[blockers[i]]);
+      wait_edges(16);
+    end
+  endtask
+
+  // Send tokens of one child in a stalled bank from the groups of each step, one step an edge.
+  // Its conflict queue, which nothing drains, meets the last step with less room than there are
+  // lanes in it. Phase moves the steps by up to three edges against the rotation of the lanes.
+  task automatic fill_stalled_bank(int bank, bit [3:0] steps [3], int phase);
+    bit [10:0] spare [$];
+    bit [10:0] victim;
+    int        parent;
+    longint    at;
+    child_in_bank(bank, victim, parent);
+    stall_child_bank(bank, spare);
+    at = edge_count + 4 + phase;
+    for (int step = 0; step < 3; step++)
+      for (int group = 0; group < 4; group++)
+        if (steps[step][group]) send_token(4 * group + step, victim, at + step);
+    wait_edges(30);
+    release_mode = READY_ALWAYS;
+    wait_quiet();
+    owe_child(victim, model.child_bitmap[victim]);
+    foreach (spare[i]) owe_child(spare[i], model.child_bitmap[spare[i]]);
+    wait_released(parent);
+  endtask
+
   task automatic test_hammer();
     int counts [4] = '{63, 62, 33, 63};
     int parents [$];
@@ -1756,6 +1860,26 @@ module rcs_tb;
     check_free_counts();
     void'(release_held(8'hFF, HANDLES));
     wait_quiet();
+
+    // One lane, then four, then four again into room for three. Then two lanes and four, and
+    // three lanes into room for two, leaving out each lane in turn.
+    $display("hammer: lanes fill a stalled child bank, in every phase of the lane rotation");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        bit [3:0] steps [3];
+        steps = '{4'b0001, 4'b1111, 4'b1111};
+        fill_stalled_bank(bank, steps, phase);
+        for (int left = 0; left < 4; left++) begin
+          steps = '{4'b0011, 4'b1111, 4'b1111 & ~(4'b0001 << left)};
+          fill_stalled_bank(bank, steps, phase);
+        end
+      end
+      $display("hammer: child bank %0d filled while stalled, %0d releases so far", bank,
+               releases_taken);
+    end
+    wait_quiet();
+    check_errors();
+    check_register(REG_CMP_COUNT);
 
     $display("hammer: random traffic on parent bank 6 alone");
     release_mode = READY_RANDOM;
@@ -1870,6 +1994,90 @@ module rcs_tb;
     check_free_counts();
   endtask
 
+  // Hand a waiting request the last free handles while tokens for those handles arrive. With
+  // fewer than four banks holding a handle the request waits, so free one child in each bank
+  // until three hold a handle, stream tokens for every free handle from ports of one group, and
+  // free a child in a fourth bank. The bitmaps of the request leave the streaming ports out, so a
+  // token that reaches an entry after its create counts error 3 and one before it error 2.
+  task automatic stale_tokens_across_creates();
+    bit [7:0] hit = 0;
+    for (int round = 0; round < 12 && hit != 8'hFF; round++) begin
+      bit [10:0] target [$];
+      bit [7:0]  streamed = 0;
+      bit [15:0] busy;
+      int        parent;
+      int        trigger = -1;
+      longint    at;
+
+      // keep one request waiting
+      if (!presenting && request_q.size() == 0) begin
+        bit [15:0] bitmaps [$];
+        parent = pick_parent(-1);
+        bitmaps.push_back(16'h0001 << round % 4);
+        bitmaps.push_back(16'h0100 << round % 4);
+        queue_parent(parent, bitmaps, 0, 100);
+      end
+      while (!presenting) @(cycle_done);
+      parent = presented.data[63:53];
+      busy = presented.data[15:0] | presented.data[31:16];
+
+      // free one child a bank until three banks hold a handle, banks not yet hit first
+      for (int h = 0; h < HANDLES; h++)
+        if (!model.child_live[h] && model.bank_live[h % BANKS] != BANK_ENTRIES) begin
+          target.push_back(h);
+          streamed[h % BANKS] = 1;
+        end
+      for (int pass = 0; pass < 2; pass++)
+        foreach (held_q[i]) begin
+          bit [10:0] handle = held_q[i];
+          if ($countones(streamed) >= 3) break;
+          if (streamed[handle[2:0]] || hit[handle[2:0]] != pass || !model.child_live[handle])
+            continue;
+          owe_child(handle, model.child_bitmap[handle]);
+          target.push_back(handle);
+          streamed[handle[2:0]] = 1;
+        end
+      foreach (held_q[i])
+        if (!streamed[held_q[i][2:0]] && model.child_live[held_q[i]] &&
+            (trigger < 0 || hit[held_q[i][2:0]]))
+          trigger = held_q[i];
+      if ($countones(streamed) != 3 || target.size() > 4 || trigger < 0) begin
+        warn($sformatf("round %0d: %0d banks hold %0d free handles, no request can be made to wait",
+                       round, $countones(streamed), target.size()));
+        break;
+      end
+      busy |= model.child_bitmap[trigger];
+      foreach (target[i]) forget_held(target[i]);
+      forget_held(trigger);
+      quiet_ignores_request = 1;
+      wait_quiet();
+
+      // stream tokens from two ports of one group for each handle, then free the trigger child
+      at = edge_count + 4;
+      foreach (target[i]) begin
+        int ports = 0;
+        for (int port = 4 * i; port < 4 * i + 4 && ports < 2; port++) begin
+          if (busy[port]) continue;
+          for (int n = 0; n < 100; n++) send_token(port, target[i], at + n);
+          ports++;
+        end
+      end
+      for (int port = 0; port < PORTS; port++)
+        if (model.child_bitmap[trigger][port]) send_token(port, trigger, at + 30);
+      wait_edges(140);
+      quiet_ignores_request = 0;
+      wait_quiet();
+      if (children_of[parent].size() != 2)
+        fail($sformatf("round %0d: waiting request not taken", round));
+      foreach (children_of[parent][c])
+        if (streamed[children_of[parent][c][2:0]]) hit[children_of[parent][c][2:0]] = 1;
+      $display("freelist: round %0d, handles of banks %08b streamed, children made in banks %0d and %0d",
+               round, streamed, children_of[parent][0][2:0], children_of[parent][1][2:0]);
+    end
+    if (hit != 8'hFF) warn($sformatf("creates behind streamed tokens in banks %08b only", hit));
+    check_errors();
+  endtask
+
   task automatic test_freelist();
     longint start;
     bit [31:0] pops;
@@ -1888,6 +2096,9 @@ module rcs_tb;
     quiet_ignores_request = 1;
     freelist_quiet_check("full");
     quiet_ignores_request = 0;
+
+    $display("freelist: tokens for the last free handles while a waiting request takes them");
+    stale_tokens_across_creates();
 
     $display("freelist: free banks 0 to 3 and allocate back to back from them");
     void'(release_held(8'h0F, HANDLES));
@@ -1930,18 +2141,20 @@ module rcs_tb;
     void'(release_held(8'hFF, HANDLES));
     freelist_quiet_check("all children done");
 
-    // Leave banks 0 to 3 with entries on their free lists alone, drain their handle buffers by
+    // Leave four banks with entries on their free lists alone, drain their handle buffers by
     // creates while non-final tokens keep them busy, and stop. Each bank must refill its buffer
     // from its list with no further traffic, or rep_ready stays low.
-    $display("freelist: stop traffic while handle buffers wait on their free lists");
-    freelist_fill();
-    quiet_ignores_request = 1;
-    wait_quiet();
-    quiet_ignores_request = 0;
-    void'(release_held(8'h0F, 240));
-    wait_quiet();
-    begin
-      int partial [$];
+    for (int half = 0; half < 2; half++) begin
+      bit [7:0] banks = half == 0 ? 8'h0F : 8'hF0;
+      int       partial [$];
+      $display("freelist: stop traffic while handle buffers of banks %08b wait on their free lists",
+               banks);
+      freelist_fill();
+      quiet_ignores_request = 1;
+      wait_quiet();
+      quiet_ignores_request = 0;
+      void'(release_held(banks, 240));
+      wait_quiet();
       for (int round = 0; round < 16; round++) begin
         int fresh [$];
         foreach (partial[i]) begin
@@ -1963,12 +2176,14 @@ module rcs_tb;
         foreach (fresh[i]) wait_children(fresh[i], 2);
         wait_edges(300);
         if (!rep_ready)
-          fail($sformatf("round %0d: rep_ready stayed low with free entries in banks 0 to 3", round));
+          fail($sformatf("round %0d: rep_ready stayed low with free entries in banks %08b", round,
+                         banks));
         partial = fresh;
       end
+      wait_quiet();
+      void'(release_held(8'hFF, HANDLES));
+      wait_quiet();
     end
-    wait_quiet();
-    void'(release_held(8'hFF, HANDLES));
     freelist_quiet_check("all children done again");
     read_register(REG_POP_COUNT, pops, refused);
     $display("freelist: POP_COUNT %0d for %0d children created", pops, model.total_children);
@@ -2265,6 +2480,42 @@ module rcs_tb;
     check_all_registers();
   endtask
 
+  // Pulse rst_n for one period, in even trials while children complete under traffic, and in odd
+  // trials into bursts of tokens with bad parity on two ports of every group, a few edges later
+  // in each trial, while the groups hold format errors. Completions and errors on their way to
+  // the counters must be lost with the reset, and every count must read zero after it.
+  task automatic core_reset_one_cycle(int trial);
+    longint at;
+    if (trial % 2 == 0) begin
+      count_min = 1;
+      count_max = 4;
+      pair_percent = 80;
+      bitmap_percent = 30;
+      single_port = 0;
+      zero_first_percent = 0;
+      token_gap_percent = 0;
+      request_gap_percent = 0;
+      fabric_delay_max = 2;
+      release_mode = READY_RANDOM;
+      release_percent = 70;
+      requests_enabled = 1;
+      wait_edges(rng.range(200, 400));
+    end else begin
+      at = edge_count + 4;
+      for (int n = 0; n < 9; n++)
+        for (int group = 0; group < 4; group++)
+          for (int port = 4 * group + 1; port < 4 * group + 3; port++)
+            send_raw(port, token_word(rng.below(HANDLES), port) ^ 32'h8000_0000, at + n, 0);
+      wait_edges(3 + trial);
+    end
+    pulse_core_reset(1, 0.1 + 0.05 * trial, 0);
+    requests_enabled = 0;
+    release_mode = READY_ALWAYS;
+    wait_running();
+    $display("core_reset: one-cycle reset %0d entered at edge %0d", trial, reset_enter_edge);
+    check_all_registers();
+  endtask
+
   // cross one APB access with a core reset
   task automatic core_reset_across_access(bit write, int cycles, real offset_ns, int trial);
     bit [31:0] value;
@@ -2358,6 +2609,9 @@ module rcs_tb;
     single_port = 0;
     count_max = 8;
     zero_first_percent = 5;
+
+    $display("core_reset: resets of one cycle under traffic and token format errors");
+    for (int trial = 0; trial < 16; trial++) core_reset_one_cycle(trial);
 
     $display("core_reset: resets of 2 to 40 cycles across an APB write and an ERR_COUNT read");
     requests_enabled = 0;
@@ -2475,6 +2729,32 @@ module rcs_tb;
       model.inject_child = value[0];
       model.inject_parent = value[1];
       write_register(REG_INJECT, 32'h0);
+    end
+
+    // A master may hold its access phase into presetn. The slave must keep apb_pready low from
+    // the fourth low edge on, whatever the master drives, and serve the next access normally.
+    $display("apb_reset: presetn low while the master holds an access phase");
+    for (int trial = 0; trial < 4; trial++) begin
+      bit [31:0] value;
+      bit        refused;
+      bit        dropped;
+      fork
+        apb_access(0, REG_ID, 0, value, refused, dropped);
+        begin
+          wait (apb_phase == 2);
+          #(0.5 + 2.4 * trial);
+          apb_hold_in_reset = 1;
+          presetn = 1'b0;
+          repeat (12) @(posedge pclk);
+          apb_hold_in_reset = 0;
+        end
+      join
+      repeat (2) @(posedge pclk);
+      #(1.0);
+      presetn = 1'b1;
+      $display("apb_reset: access phase held through 12 pclk edges of presetn, read of ID %s",
+               dropped ? "dropped" : "ended");
+      check_register(REG_ID);
     end
 
     $display("apb_reset: presetn pulsed while idle");
@@ -2636,13 +2916,50 @@ module rcs_tb;
     end
   endtask
 
+  // Make a child with bad parity and create children behind it until one lands in its bank.
+  // Its tokens from ports 6 and 11 then reach the bank together or one edge apart, so that the
+  // second one meets the first one's result, and a token from port 1 follows from the table.
+  task automatic child_parity_pair(int distance);
+    bit [15:0] bitmaps [$];
+    int        parent;
+    bit [10:0] child;
+    longint    at;
+    int        earlier = model.err_total[ERR_CHILD_PARITY];
+    write_register(REG_INJECT, 32'h1);
+    parent = pick_parent(-1);
+    bitmaps.push_back(16'h0840);
+    queue_parent(parent, bitmaps, 0, 0);
+    wait_children(parent, 1);
+    child = children_of[parent][0];
+    for (int tries = 0; tries < 8; tries++) begin
+      int other = pick_parent(-1);
+      bit landed = 0;
+      bitmaps.delete();
+      bitmaps.push_back(16'h1 << rng.below(PORTS));
+      bitmaps.push_back(16'h1 << rng.below(PORTS));
+      queue_parent(other, bitmaps, 1, 100);
+      wait_children(other, 2);
+      foreach (children_of[other][c]) if (children_of[other][c][2:0] == child[2:0]) landed = 1;
+      if (landed) break;
+    end
+    wait_quiet();
+    at = edge_count + 4;
+    send_token(6, child, at);
+    send_token(11, child, at + distance);
+    send_token(1, child, at + 4);
+    wait_quiet();
+    forget_held(child);
+    if (model.err_total[ERR_CHILD_PARITY] != earlier + 3) fail("child parity errors not modelled");
+    if (!model.parent_live[parent]) fail("parent with a bad child was released");
+  endtask
+
   // inject bad parent parity
-  task automatic inject_parent_parity(int bank, bit thorough);
+  task automatic inject_parent_parity(int bank, bit thorough, int half = -1);
     bit [15:0] bitmaps [$];
     int        parent;
     int        earlier = model.err_total[ERR_PARENT_PARITY];
     write_register(REG_INJECT, 32'h2);
-    parent = pick_parent(bank);
+    parent = pick_parent(bank, half);
     bitmaps.push_back(16'h0003);
     bitmaps.push_back(16'h0100);
     queue_parent(parent, bitmaps, 1, 100);
@@ -2767,6 +3084,19 @@ module rcs_tb;
     wait_quiet();
     check_errors();
 
+    // Two ports that send together leave two tokens queued for each, which the group reads at
+    // once, so it reports one format error and holds the other.
+    $display("errors: bursts of tokens with bad parity on two ports of each group");
+    for (int group = 0; group < 4; group++) begin
+      at = edge_count + 4;
+      for (int n = 0; n < 9; n++)
+        for (int port = 4 * group + 1; port < 4 * group + 3; port++)
+          send_raw(port, token_word(rng.below(HANDLES), port) ^ 32'h8000_0000, at + n, 0);
+      wait_quiet();
+      check_credits_home();
+      check_errors();
+    end
+
     $display("errors: token to a child that is not live");
     wait_quiet();
     send_token(6, child, edge_count + 4);
@@ -2796,17 +3126,20 @@ module rcs_tb;
     wait_quiet();
     check_errors();
 
-    $display("errors: child parity in every child bank");
-    for (int tries = 0; tries < 40; tries++) begin
-      bit [7:0] banks = 0;
-      for (int h = 0; h < HANDLES; h++) if (model.child_bad[h]) banks[h % BANKS] = 1;
-      if (banks == 8'hFF) break;
-      inject_child_parity(tries == 0);
+    $display("errors: child parity in both word halves of every child bank");
+    for (int tries = 0; tries < 96; tries++) begin
+      bit [15:0] places = 0;
+      for (int h = 0; h < HANDLES; h++) if (model.child_bad[h]) places[h % 16] = 1;
+      if (places == 16'hFFFF) break;
+      if (tries == 0) inject_child_parity(1);
+      else child_parity_pair(tries % 2);
     end
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int place = 0; place < 16; place++) begin
       bit found = 0;
-      for (int h = bank; h < HANDLES; h += BANKS) if (model.child_bad[h]) found = 1;
-      if (!found) warn($sformatf("no child with bad parity landed in bank %0d", bank));
+      for (int h = place; h < HANDLES; h += 16) if (model.child_bad[h]) found = 1;
+      if (!found)
+        warn($sformatf("no child with bad parity landed in bank %0d, word half %0d", place % 8,
+                       place / 8));
     end
     check_errors();
     check_free_counts();
@@ -2819,8 +3152,9 @@ module rcs_tb;
     wait_quiet();
     check_errors();
 
-    $display("errors: parent parity in every parent bank");
-    for (int bank = 0; bank < BANKS; bank++) inject_parent_parity(bank, bank == 0);
+    $display("errors: parent parity in both word halves of every parent bank");
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int half = 0; half < 2; half++) inject_parent_parity(bank, bank == 0 && half == 0, half);
     check_errors();
 
     $display("errors: empty requests");

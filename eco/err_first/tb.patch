@@ -234,7 +234,7 @@
  
 --- a/tb/rcs_tb.sv
 +++ b/tb/rcs_tb.sv
-@@ -754,6 +754,19 @@
+@@ -764,6 +764,19 @@
      request_q.push_back(request);
    endfunction
  
@@ -254,7 +254,7 @@
    function automatic void send_token(int port, bit [10:0] handle, longint at);
      directed_t entry;
      entry.at = at;
-@@ -974,12 +987,18 @@
+@@ -993,12 +1006,18 @@
      bit        refused;
      bit        expect_refused;
      bit        checked;
@@ -274,7 +274,7 @@
        fail($sformatf("%s reads 0x%08h, expected 0x%08h", register_name(address), value, expected));
      if (!refused && {address[11:2], 2'b00} == REG_STATUS) begin
        if ((value & ~32'h0000_0F01) != 0 || value[0] != 1'b1 || value[11:8] == 0)
-@@ -1073,6 +1092,19 @@
+@@ -1092,6 +1111,19 @@
    task automatic check_errors();
      check_register(REG_ERR_FLAGS);
      check_register(REG_ERR_COUNT);
@@ -294,7 +294,7 @@
    endtask
  
    task automatic check_free_counts();
-@@ -1085,6 +1117,7 @@
+@@ -1104,6 +1136,7 @@
      check_register(REG_INJECT);
      check_register(REG_ERR_FLAGS);
      check_register(REG_ERR_COUNT);
@@ -302,7 +302,7 @@
      check_register(REG_CMP_COUNT);
      check_register(REG_REL_COUNT);
      check_register(REG_CHILD_COUNT);
-@@ -2172,7 +2205,7 @@
+@@ -2387,7 +2420,7 @@
      $display("core_reset: %0d parents created again and released", fresh.size());
    endtask
  
@@ -311,7 +311,7 @@
      bit [31:0] value;
      bit        refused;
      bit        dropped;
-@@ -2191,6 +2224,17 @@
+@@ -2406,6 +2439,17 @@
      release_percent = 60;
      requests_enabled = 1;
      wait_edges(rng.range(600, 1200));
@@ -329,7 +329,7 @@
      if (!full_rate) begin
        release_mode = READY_HELD_LOW;
        wait_edges(40);
-@@ -2208,21 +2252,25 @@
+@@ -2423,21 +2467,25 @@
  
      // access right after the reset ends
      while (reset_high_edges < 2) @(cycle_done);
@@ -362,7 +362,7 @@
      wait_running();
  
      $display("core_reset: tokens and request of the first cycle after reset were ignored");
-@@ -2344,10 +2392,10 @@
+@@ -2595,10 +2643,10 @@
      real offsets [18] = '{-35.0, -20.0, -8.0, -3.0, -1.5, -0.5, 0.3, 1.0, 1.7, 2.5, 4.0, 6.0, 9.5,
                            13.0, 17.5, 23.0, 31.0, 45.0};
  
@@ -377,7 +377,7 @@
  
      $display("core_reset: resets while each parent bank takes creates");
      for (int bank = 0; bank < BANKS; bank++) core_reset_during_creates(bank);
-@@ -2491,14 +2539,16 @@
+@@ -2771,14 +2819,16 @@
    // access the registers
  
    task automatic test_registers();
@@ -397,7 +397,7 @@
  
      $display("registers: reset values");
      check_all_registers();
-@@ -2566,6 +2616,7 @@
+@@ -2846,6 +2896,7 @@
  
      $display("registers: ERR_FLAGS write-one-to-clear and ERR_COUNT read-to-clear");
      queue_empty_request();
@@ -405,7 +405,7 @@
      queue_empty_request();
      wait_quiet();
      send_token(4, 11'h7F3, edge_count + 4);
-@@ -2578,6 +2629,62 @@
+@@ -2858,6 +2909,62 @@
      check_register(REG_ERR_COUNT);
      check_register(REG_ERR_COUNT);
  
@@ -468,7 +468,7 @@
      $display("registers: ERR_COUNT and ERR_FLAGS read and cleared under a stream of errors");
      error_stream();
  
-@@ -2588,6 +2695,53 @@
+@@ -2868,6 +2975,53 @@
      check_all_registers();
    endtask
  
@@ -522,7 +522,7 @@
    // Send one empty request per cycle while ERR_COUNT is read and ERR_FLAGS cleared. Each
    // error must be counted by one read, and the flag must stay set after the clear.
    task automatic error_stream();
-@@ -2656,6 +2810,115 @@
+@@ -2973,6 +3127,158 @@
  
    // provoke errors
  
@@ -635,10 +635,53 @@
 +    check_errors();
 +  endtask
 +
++  // Send one empty request per cycle and tokens with bad parity from two ports of every group,
++  // more than the groups can report, while ERR_FIRST is read back to back. Each read leaves
++  // ERR_FIRST with the first error counted at the edge at which the core took it. With their
++  // FIFOs backed up the groups report a format error at nearly every edge, beside error 8, and
++  // error 0 must rank first there.
++  task automatic format_beside_empty();
++    int        ports [8] = '{1, 2, 5, 6, 9, 10, 13, 14};
++    bit [31:0] allowed [$];
++    bit [31:0] value;
++    bit        refused;
++    bit        dropped;
++    int        format_reads = 0;
++    int        empty_reads = 0;
++    longint    at;
++    wait_quiet();
++    check_errors();
++    foreach (ports[i]) allowed.push_back(first_word(ERR_FORMAT, ports[i]));
++    for (int i = 0; i < 600; i++) queue_empty_request();
++    at = edge_count + 4;
++    for (int n = 0; n < 300; n++)
++      foreach (ports[i])
++        send_raw(ports[i], token_word(rng.below(HANDLES), ports[i]) ^ 32'h8000_0000, at + n, 0);
++    wait_edges(60);
++    for (int read = 0; read < 10; read++) begin
++      apb_access(0, REG_ERR_FIRST, 0, value, refused, dropped);
++      if (refused || dropped) fail("ERR_FIRST read refused or dropped beside empty requests");
++      else if (read == 0) continue;
++      else if (value inside {allowed}) format_reads++;
++      else if (value[31] && value[19:16] == ERR_EMPTY && (value & 32'h7FF0_F800) == 0) empty_reads++;
++      else fail($sformatf("ERR_FIRST reads %s beside empty requests", first_text(value)));
++    end
++    $display("errors: ERR_FIRST took a format error at %0d reads and an empty request at %0d",
++             format_reads, empty_reads);
++    if (format_reads == 0) fail("ERR_FIRST never ranked a format error ahead of an empty request");
++
++    // collect the last error once every error has been counted
++    wait_quiet();
++    wait_counted();
++    apb_access(0, REG_ERR_FIRST, 0, value, refused, dropped);
++    model.clear_first();
++    check_errors();
++  endtask
++
    // stall the block with rel_ready low
    task automatic errors_stall();
      longint start;
-@@ -2708,16 +2971,36 @@
+@@ -3025,16 +3331,36 @@
      send_raw(5, token_word(11'h005, 5), at, 1);
      send_raw(9, token_word(11'h009, 9), at, 1);
      wait_edges(60);
@@ -675,7 +718,7 @@
      check_errors();
      check_errors();
  
-@@ -2737,16 +3020,80 @@
+@@ -3054,16 +3380,83 @@
      send_raw(3, token_word(child, 3) ^ 32'h8000_0000, edge_count + 4, 0);
      wait_quiet();
      check_credits_home();
@@ -719,6 +762,9 @@
 +    format_bursts(1, 2, 8, 6);
 +    format_bursts(12, 15, 8, 6);
 +
++    $display("errors: format errors beside a stream of empty requests while ERR_FIRST is read");
++    format_beside_empty();
++
 +    $display("errors: token from a port whose bit is clear to a child with bad parity");
 +    wait_quiet();
 +    check_errors();
@@ -756,7 +802,7 @@
      $display("errors: tokens with reserved bits set are taken");
      parent = pick_parent(-1);
      bitmaps.delete();
-@@ -2778,6 +3125,19 @@
+@@ -3108,6 +3501,19 @@
      wait_quiet();
      check_errors();
  
@@ -776,23 +822,24 @@
      $display("errors: duplicate token, the release carries the error bit");
      parent = pick_parent(-1);
      bitmaps.delete();
-@@ -2794,6 +3154,7 @@
+@@ -3124,6 +3530,7 @@
      wait_released(parent);
      if (!model.release_data[parent][26]) fail("model release lacks the error bit");
      wait_quiet();
 +    check_first(ERR_PORT_CLEAR, child);
      check_errors();
  
-     $display("errors: child parity in every child bank");
-@@ -2817,15 +3178,25 @@
+     $display("errors: child parity in both word halves of every child bank");
+@@ -3150,6 +3557,7 @@
      orphan.complete = 1;
      request_q.push_back(orphan);
      wait_quiet();
 +    check_first(ERR_PARENT_INVALID, parent);
      check_errors();
  
-     $display("errors: parent parity in every parent bank");
-     for (int bank = 0; bank < BANKS; bank++) inject_parent_parity(bank, bank == 0);
+     $display("errors: parent parity in both word halves of every parent bank");
+@@ -3157,9 +3565,18 @@
+       for (int half = 0; half < 2; half++) inject_parent_parity(bank, bank == 0 && half == 0, half);
      check_errors();
  
 +    $display("errors: children of parents that are not live complete in two parent banks at one edge");
