@@ -184,3 +184,12 @@ typical-only Liberty and are estimates.
      - 0
      - 7,238
      - Run 11: release 1.1
+   * - 12, release 1.1.1 views read back
+     - whole sign-off of both levels with the view checks, PASS
+     - +116.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 7,238
+     - Run 12: hand-off views read back, release 1.1.1
