@@ -23,7 +23,21 @@ minutes on a machine shared with other runs:
    view timing: passed (2.4, 2.2, 1.8, 0.7 ps); abstract check: passed; gds abstract check: passed
 
 The routed layouts are those of runs 08 and 10, so sign-off's figures are
-unchanged.
+unchanged. The checkout then moved to commit 43b4c8c, which changes only the
+testbench and its release 1.1 patch. On the same build, sign-off's lock,
+design, bench, coverage and mutant checks of release 1.0 passed (99.42% of
+lines, 99.30% of branches, 28 of 30 and 20 of 20), and the release run of
+release 1.1.1 passed:
+
+.. code-block:: text
+
+   signoff run signoff/rcs_err_first.toml --release (55.7 min, commit 43b4c8c)
+   PASS  coverage     3 of 3 items passed   (99.46% lines, 99.34% branches)
+   PASS  mutants      2 of 2 items passed   (28 of 30, 20 of 20)
+   SIGNOFF PASS rcs_err_first: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed from a clean clone of commit 43b4c8c in 20.3 minutes,
+on a machine shared with the release run.
 
 Timing models against the flat block
 ------------------------------------

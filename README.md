@@ -98,6 +98,40 @@ points of the latter, release 1.0's population counts of the error pulses in
 the APB registers, rest on 20,000 random cycles, and none of them is a register
 that the ECO adds or changes (run 10).
 
+## Release 1.1.1
+
+Release 1.1.1 re-issues the hand-off views of release 1.1. The layout, RTL,
+pins, budgets and the figures in the table above are release 1.1's. Reading
+the views back (run 12) found three faults in how they were written, and the
+views now mend them:
+
+- The layout tool's model writer leaves the derates out of the output and
+  clock tree arcs, so the output arcs were 18 to 30 ps kinder than the flat
+  block. They are now scaled by the derates after writing.
+- Its setup checks of five completion inputs came out up to 9.8 ps kinder than
+  the block. Every input setup check now carries 12 ps more.
+- The abstract's obstructions were the block's own wiring, which left up to
+  66% of a signal layer open to a top's router and most pins under an
+  obstruction. They now cover M1 to M7 whole, but for the pins' access.
+
+The views also gain timing models of scan shift at SS and FF. Four checks read
+them back on the views of both releases, and `make signoff` runs them. `make
+signoff` from a clean checkout of commit 58e3b32 gave SIGNOFF PASS for both
+configurations, and every project script and view check passed on both
+layouts (run 12). Commit 43b4c8c then added bench checks, and on it the bench,
+coverage and mutant checks of release 1.0 and `signoff run
+signoff/rcs_err_first.toml --release` passed. Nothing is pending in
+signoff/pending.
+
+| Check | Result on release 1.1.1 (release 1.0 alike) |
+| --- | --- |
+| Timing models against the flat block with its SPEF, in a slice harness at the neighbours' figure, both modes at SS and FF | model kinder by at most 2.4 ps at any of 1,490 port checks, tolerance 3 ps |
+| SPEF and routed netlist read by the timer | every name matched, every driven net annotated |
+| Abstract against the routed netlist and DEF, and its 798 pins routed out of an empty die | passed, no violation, none open |
+| GDS against the abstract: outline and each pin's label on its pin | passed |
+| Five bad views (pin moved and one missing, pin on the wrong edge, label off its pin, faster model arc, SPEF without a net) | each refused |
+
+## Known limits
 
 - Two mutants survive within the bars (run 08, 28 of 30 and 20 of 20 caught).
   Mutant 8 changes the completion crossbar's room compare for child bank 6, so
@@ -120,10 +154,13 @@ that the ECO adds or changes (run 10).
 - The cells fill 51.6% of the frozen core, against 54% at RTL freeze, since the
   create queues shrank after the freeze and the outline stays fixed.
 - The APB outputs tolerate a `pclk` neighbour up to 207.0 ps at FF, 2 ps beyond
-  the 205 ps that a 350 ps tree gives there.
+  the 205 ps that a 350 ps tree gives there, by the port window, which takes
+  the neighbour's hold time as zero. With real registers at the neighbours (run
+  12) they miss hold by 10.3 ps at 205 ps and the release outputs by 1.4 ps, so
+  the slice top must clock those neighbours earlier or add hold delay (the
+  integration notes, Reading the views back).
 - The IR drop takes 7.98 mW in each macro: 4.98 mW from its typical Liberty on
-  the workload, and the specification's 3 mW, which sign-off adds on top. No
-  tool read back the abstract LEF, the timing models or the SPEF views.
+  the workload, and the specification's 3 mW, which sign-off adds on top.
 - Macro timing, power and IR drop rest on the abstract, typical-only SRAM model.
 - In the release run the DRC deck judged 52 of the die's 260 windows, and 12
   compare points of the RTL-to-netlist check, in the APB error counters, rest
@@ -147,14 +184,30 @@ Release 1.1 adds these:
   `[frozen]` check instead.
 - eqcheck ended without a verdict on the ECO's routed netlist (tools/README.rst),
   so the ECO's equivalence rests on sign-off's checks.
-- Mutant draws with other seeds catch 25 (seed 2) and 23 (seed 4) of 30, under
-  the bar of 26, on survivors in release 1.0's logic: the completion group's
-  two-token read, reset values of registers written before they are read, the
-  crossbar's lane order and the parent conflict queue's write address (run 11).
-  Every mutant drawn in the ERR_FIRST logic was caught. The default draw, which
-  sign-off uses, catches 28 and 20 of 20.
-- Nine DRC draws on the release 1.1 GDS, all clean, together judged 172 of the
-  die's 260 windows; 88 were not judged (run 11).
+- Mutant draws with seeds 2 to 6 catch 25, 30, 24, 26 and 29 of 30, and 20,
+  18, 20, 17 and 17 of 20, after the bench checks that commit 43b4c8c added
+  (run 12). Seeds 2 and 4 stay under the bar of 26. Of the survivors, the
+  crossbar's lane order (left free by the interface), a clock enable held on
+  and reset values written before they are read cannot be seen from the ports.
+  The others are misses of the bench and stay open: the completion group's
+  two-token read, a child bank's `hand_entry` held in reset and a bit of
+  `cr_bitmap_q`, the conflict queues' write address, `d_parity_ok` in
+  `err_invalid`, the APB handshake's `p_busy` and `ack_low`, and three bank
+  controls. The default draw, which sign-off uses, catches 28 of 30 and 20 of
+  20.
+- 33 DRC draws on the release 1.1 GDS, all clean, together judged 222 of the
+  die's 260 windows, and 38 were not judged. The last fourteen draws added 10
+  (run 12).
+
+Release 1.1.1 adds these:
+
+- Every input setup check of the timing models carries 12 ps of margin, for a
+  fault of the model writer whose cause was not found (run 12). The inputs
+  have over 500 ps of setup slack in the slice harness.
+- The slice harness stands for the slice top with one register for each port
+  bit and 10 fF of wire. The real top's wires and neighbours are not known here.
+- 25 inputs that the block does not read (`apb_paddr[1:0]`, `apb_pwdata[31:9]`)
+  have pin shapes with no drawn metal under them in the GDS.
 
 ## Building
 
@@ -175,7 +228,9 @@ the placed layout.
 | `make test` | The test command above |
 | `make place` | Synthesis, floorplan, grid, scan and placement under `build/flow/` |
 | `make all` | Every stage to the routed, filled GDS and the hand-off views |
-| `make views` | LEF, Liberty and SPEF at SS and FF, netlist, DEF, GDS and SDC under `build/flow/views/` |
+| `make views` | LEF, Liberty of both modes and SPEF at SS and FF, netlist, DEF, GDS and SDC under `build/flow/views/` |
+| `make view-timing` | The timing models against the flat block with its SPEF in a slice harness, both modes at SS and FF |
+| `make abstract-check`, `make gds-abstract-check`, `make view-cases` | The abstract and the GDS read back, and the bad views that the view checks must refuse |
 | `make signoff` | `make all`, the whole sign-off run and the project's own scripts, for release 1.0 and then for the ECO of release 1.1 |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make vt-mix` | Clock tree by sink group, Vt mix |
