@@ -505,7 +505,7 @@ with ``apb_pslverr`` returns zero.
    * - 0x020
      - POP_COUNT
      - RO
-     - Free-list reads, modulo 2^32
+     - Free-list reads, modulo 2^32. Each child bank hands out handles from a buffer of four free handles. A handle that the bank has handed out before since the last core reset enters that buffer only when its child is freed while the buffer has room, or by a free-list read; a child freed while the buffer is full goes onto the free list.
    * - 0x024
      - ERR_FIRST
      - RC

@@ -15,6 +15,9 @@ package rcs_model_pkg;
   // at edge t+7 at the earliest, so the sender cannot see it before edge t+8.
   localparam int REUSE_EDGES = 8;
 
+  // Free handles that a child bank holds ready to hand out (Registers, POP_COUNT).
+  localparam int HAND_BUFFER = 4;
+
   // error bits
   localparam int ERR_FORMAT = 0;
   localparam int ERR_OVERRUN = 1;
@@ -195,6 +198,14 @@ package rcs_model_pkg;
     longint    reuse_count;
     longint    reuse_closest;
 
+    // Free-list reads. A handle that its bank handed out before since the core reset comes back
+    // from the bank's buffer of four, which only a freed child or a free-list read refills with
+    // such a handle. Counted from the last mark, which is taken at a quiet point.
+    bit        handed [HANDLES];
+    int        rehanded [BANKS];
+    int        freed [BANKS];
+    bit [31:0] pop_mark;
+
     function new();
       conflict_depth = -1;
       total_children = 0;
@@ -225,7 +236,9 @@ package rcs_model_pkg;
         release_data[h] = 0;
         release_edge[h] = 0;
       end
+      for (int h = 0; h < HANDLES; h++) handed[h] = 0;
       for (int b = 0; b < BANKS; b++) bank_live[b] = 0;
+      mark_pops(0);
       for (int p = 0; p < PORTS; p++) credits_held[p] = 0;
       children_live = 0;
       releases_due = 0;
@@ -241,6 +254,24 @@ package rcs_model_pkg;
       child_count = 0;
       inject_child = 0;
       inject_parent = 0;
+    endfunction
+
+    // The least number of free-list reads since the mark: each bank's handles handed out again,
+    // less the four that its buffer may have held at the mark and the children freed since.
+    function int pop_floor();
+      int floor = 0;
+      for (int b = 0; b < BANKS; b++)
+        if (rehanded[b] > HAND_BUFFER + freed[b]) floor += rehanded[b] - HAND_BUFFER - freed[b];
+      return floor;
+    endfunction
+
+    // Mark POP_COUNT as read at a quiet point.
+    function void mark_pops(bit [31:0] count);
+      pop_mark = count;
+      for (int b = 0; b < BANKS; b++) begin
+        rehanded[b] = 0;
+        freed[b] = 0;
+      end
     endfunction
 
     function void add_error(int kind);
@@ -317,6 +348,8 @@ package rcs_model_pkg;
                                         handle, now - child_freed[handle])};
         if (slot == 1 && data[15:0] != 0 && word[11] && word[2:0] == word[14:12])
           message = {message, $sformatf(" both children in bank %0d;", word[2:0])};
+        if (handed[handle]) rehanded[handle[2:0]]++;
+        handed[handle] = 1;
         if (!child_live[handle]) begin
           child_live[handle] = 1;
           bank_live[handle[2:0]]++;
@@ -366,6 +399,7 @@ package rcs_model_pkg;
       if (child_bitmap[handle] != 0) return;
       child_live[handle] = 0;
       child_freed[handle] = now;
+      freed[handle[2:0]]++;
       bank_live[handle[2:0]]--;
       children_live--;
       decrement(now, child_parent[handle], child_error[handle]);

@@ -1098,6 +1098,21 @@ module rcs_tb;
     for (int bank = 0; bank < BANKS; bank++) check_register(REG_FREE_COUNT + 4 * bank);
   endtask
 
+  // POP_COUNT from one quiet read to the next rises by at least the free-list reads that the
+  // handles handed out again in between needed (Registers, POP_COUNT).
+  task automatic check_pop_count();
+    bit [31:0] value;
+    bit        refused;
+    int        floor = model.pop_floor();
+    read_register(REG_POP_COUNT, value, refused);
+    if (refused) fail("read of POP_COUNT refused");
+    else if (value - model.pop_mark < floor)
+      fail($sformatf("POP_COUNT rose by %0d since its last quiet read, at least %0d expected",
+                     value - model.pop_mark, floor));
+    else $display("pops: POP_COUNT rose by %0d, at least %0d expected", value - model.pop_mark, floor);
+    if (!refused) model.mark_pops(value);
+  endtask
+
   task automatic check_all_registers();
     check_register(REG_ID);
     check_register(REG_STATUS);
@@ -1108,6 +1123,7 @@ module rcs_tb;
     check_register(REG_REL_COUNT);
     check_register(REG_CHILD_COUNT);
     check_free_counts();
+    check_pop_count();
   endtask
 
   function automatic void check_credits_home();
@@ -1748,7 +1764,8 @@ module rcs_tb;
 
   // Send tokens of one child in a stalled bank from the groups of each step, one step an edge.
   // Its conflict queue, which nothing drains, meets the last step with less room than there are
-  // lanes in it. Phase moves the steps by up to three edges against the rotation of the lanes.
+  // lanes in it. The first step goes at an edge count equal to phase modulo four, so that the four
+  // phases meet the lanes in every order of a rotation that repeats every four cycles.
   task automatic fill_stalled_bank(int bank, bit [3:0] steps [3], int phase);
     bit [10:0] spare [$];
     bit [10:0] victim;
@@ -1756,7 +1773,8 @@ module rcs_tb;
     longint    at;
     child_in_bank(bank, victim, parent);
     stall_child_bank(bank, spare);
-    at = edge_count + 4 + phase;
+    at = edge_count + 4;
+    at += (phase - at % 4 + 4) % 4;
     for (int step = 0; step < 3; step++)
       for (int group = 0; group < 4; group++)
         if (steps[step][group]) send_token(4 * group + step, victim, at + step);
@@ -1992,6 +2010,7 @@ module rcs_tb;
              model.bank_live[2], model.bank_live[3], model.bank_live[4], model.bank_live[5],
              model.bank_live[6], model.bank_live[7]);
     check_free_counts();
+    check_pop_count();
   endtask
 
   // Hand a waiting request the last free handles while tokens for those handles arrive. With

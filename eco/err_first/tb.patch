@@ -1,8 +1,8 @@
 --- a/tb/rcs_model.sv
 +++ b/tb/rcs_model.sv
-@@ -15,6 +15,12 @@
-   // at edge t+7 at the earliest, so the sender cannot see it before edge t+8.
-   localparam int REUSE_EDGES = 8;
+@@ -18,6 +18,12 @@
+   // Free handles that a child bank holds ready to hand out (Registers, POP_COUNT).
+   localparam int HAND_BUFFER = 4;
  
 +  // Errors made this many edges after the first one may still be counted before it, since the
 +  // error paths differ in depth. Errors of one kind through separate lanes and banks keep their
@@ -13,7 +13,7 @@
    // error bits
    localparam int ERR_FORMAT = 0;
    localparam int ERR_OVERRUN = 1;
-@@ -36,6 +42,7 @@
+@@ -39,6 +45,7 @@
    localparam bit [11:0] REG_REL_COUNT = 12'h018;
    localparam bit [11:0] REG_CHILD_COUNT = 12'h01C;
    localparam bit [11:0] REG_POP_COUNT = 12'h020;
@@ -21,7 +21,7 @@
    localparam bit [11:0] REG_FREE_COUNT = 12'h040;
  
    localparam bit [31:0] ID_VALUE = 32'h5243_5301;
-@@ -69,6 +76,7 @@
+@@ -72,6 +79,7 @@
        REG_REL_COUNT: return "REL_COUNT";
        REG_CHILD_COUNT: return "CHILD_COUNT";
        REG_POP_COUNT: return "POP_COUNT";
@@ -29,7 +29,7 @@
        default: return $sformatf("unmapped 0x%03h", address);
      endcase
    endfunction
-@@ -90,6 +98,29 @@
+@@ -93,6 +101,29 @@
      return word;
    endfunction
  
@@ -59,7 +59,7 @@
    // build a replication request
    function automatic bit [63:0] request_word(bit [10:0] parent, bit [5:0] count,
                                                bit [2:0] queue, bit [11:0] head,
-@@ -187,6 +218,15 @@
+@@ -190,6 +221,15 @@
      bit        inject_parent;
      int        conflict_depth;
  
@@ -75,7 +75,7 @@
      // totals since the start of the run
      longint    total_children;
      longint    total_handshakes;
-@@ -241,12 +281,73 @@
+@@ -254,6 +294,15 @@
        child_count = 0;
        inject_child = 0;
        inject_parent = 0;
@@ -88,6 +88,11 @@
 +      candidate_value.delete();
 +      candidate_edge.delete();
 +      candidate_path.delete();
+     endfunction
+ 
+     // The least number of free-list reads since the mark: each bank's handles handed out again,
+@@ -274,10 +323,62 @@
+       end
      endfunction
  
 -    function void add_error(int kind);
@@ -150,7 +155,7 @@
      endfunction
  
      // take a request at its handshake
-@@ -254,7 +355,7 @@
+@@ -285,7 +386,7 @@
        bit [10:0] parent = data[63:53];
        bit [5:0]  count = data[52:47];
        total_handshakes++;
@@ -159,7 +164,7 @@
        if (count != 0) begin
          parent_live[parent] = 1;
          parent_count[parent] = count;
-@@ -339,24 +440,25 @@
+@@ -372,24 +473,25 @@
      // apply one sampled token
      function void token(longint now, int port, bit [31:0] word, bit credited);
        bit [10:0] handle = word[10:0];
@@ -190,8 +195,8 @@
          child_error[handle] = 1;
          return;
        end
-@@ -368,20 +470,20 @@
-       child_freed[handle] = now;
+@@ -402,20 +504,20 @@
+       freed[handle[2:0]]++;
        bank_live[handle[2:0]]--;
        children_live--;
 -      decrement(now, child_parent[handle], child_error[handle]);
@@ -216,7 +221,7 @@
          return;
        end
        parent_count[parent]--;
-@@ -453,6 +555,7 @@
+@@ -487,6 +589,7 @@
          REG_REL_COUNT: value = rel_count;
          REG_CHILD_COUNT: value = child_count;
          REG_POP_COUNT: checked = 0;
@@ -224,7 +229,7 @@
          default: refused = 1;
        endcase
      endfunction
-@@ -461,6 +564,7 @@
+@@ -495,6 +598,7 @@
      function void read_served(bit [11:0] address, bit [31:0] value);
        bit [11:0] word = {address[11:2], 2'b00};
        if (word == REG_ERR_COUNT) err_count = 0;
@@ -294,7 +299,7 @@
    endtask
  
    task automatic check_free_counts();
-@@ -1104,6 +1136,7 @@
+@@ -1119,6 +1151,7 @@
      check_register(REG_INJECT);
      check_register(REG_ERR_FLAGS);
      check_register(REG_ERR_COUNT);
@@ -302,7 +307,7 @@
      check_register(REG_CMP_COUNT);
      check_register(REG_REL_COUNT);
      check_register(REG_CHILD_COUNT);
-@@ -2387,7 +2420,7 @@
+@@ -2406,7 +2439,7 @@
      $display("core_reset: %0d parents created again and released", fresh.size());
    endtask
  
@@ -311,7 +316,7 @@
      bit [31:0] value;
      bit        refused;
      bit        dropped;
-@@ -2406,6 +2439,17 @@
+@@ -2425,6 +2458,17 @@
      release_percent = 60;
      requests_enabled = 1;
      wait_edges(rng.range(600, 1200));
@@ -329,7 +334,7 @@
      if (!full_rate) begin
        release_mode = READY_HELD_LOW;
        wait_edges(40);
-@@ -2423,21 +2467,25 @@
+@@ -2442,21 +2486,25 @@
  
      // access right after the reset ends
      while (reset_high_edges < 2) @(cycle_done);
@@ -362,7 +367,7 @@
      wait_running();
  
      $display("core_reset: tokens and request of the first cycle after reset were ignored");
-@@ -2595,10 +2643,10 @@
+@@ -2614,10 +2662,10 @@
      real offsets [18] = '{-35.0, -20.0, -8.0, -3.0, -1.5, -0.5, 0.3, 1.0, 1.7, 2.5, 4.0, 6.0, 9.5,
                            13.0, 17.5, 23.0, 31.0, 45.0};
  
@@ -377,7 +382,7 @@
  
      $display("core_reset: resets while each parent bank takes creates");
      for (int bank = 0; bank < BANKS; bank++) core_reset_during_creates(bank);
-@@ -2771,14 +2819,16 @@
+@@ -2790,14 +2838,16 @@
    // access the registers
  
    task automatic test_registers();
@@ -397,7 +402,7 @@
  
      $display("registers: reset values");
      check_all_registers();
-@@ -2846,6 +2896,7 @@
+@@ -2865,6 +2915,7 @@
  
      $display("registers: ERR_FLAGS write-one-to-clear and ERR_COUNT read-to-clear");
      queue_empty_request();
@@ -405,7 +410,7 @@
      queue_empty_request();
      wait_quiet();
      send_token(4, 11'h7F3, edge_count + 4);
-@@ -2858,6 +2909,62 @@
+@@ -2877,6 +2928,62 @@
      check_register(REG_ERR_COUNT);
      check_register(REG_ERR_COUNT);
  
@@ -468,7 +473,7 @@
      $display("registers: ERR_COUNT and ERR_FLAGS read and cleared under a stream of errors");
      error_stream();
  
-@@ -2868,6 +2975,53 @@
+@@ -2887,6 +2994,53 @@
      check_all_registers();
    endtask
  
@@ -522,7 +527,7 @@
    // Send one empty request per cycle while ERR_COUNT is read and ERR_FLAGS cleared. Each
    // error must be counted by one read, and the flag must stay set after the clear.
    task automatic error_stream();
-@@ -2973,6 +3127,158 @@
+@@ -2992,6 +3146,158 @@
  
    // provoke errors
  
@@ -681,7 +686,7 @@
    // stall the block with rel_ready low
    task automatic errors_stall();
      longint start;
-@@ -3025,16 +3331,36 @@
+@@ -3044,16 +3350,36 @@
      send_raw(5, token_word(11'h005, 5), at, 1);
      send_raw(9, token_word(11'h009, 9), at, 1);
      wait_edges(60);
@@ -718,7 +723,7 @@
      check_errors();
      check_errors();
  
-@@ -3054,16 +3380,83 @@
+@@ -3073,16 +3399,83 @@
      send_raw(3, token_word(child, 3) ^ 32'h8000_0000, edge_count + 4, 0);
      wait_quiet();
      check_credits_home();
@@ -802,7 +807,7 @@
      $display("errors: tokens with reserved bits set are taken");
      parent = pick_parent(-1);
      bitmaps.delete();
-@@ -3108,6 +3501,19 @@
+@@ -3127,6 +3520,19 @@
      wait_quiet();
      check_errors();
  
@@ -822,7 +827,7 @@
      $display("errors: duplicate token, the release carries the error bit");
      parent = pick_parent(-1);
      bitmaps.delete();
-@@ -3124,6 +3530,7 @@
+@@ -3143,6 +3549,7 @@
      wait_released(parent);
      if (!model.release_data[parent][26]) fail("model release lacks the error bit");
      wait_quiet();
@@ -830,7 +835,7 @@
      check_errors();
  
      $display("errors: child parity in both word halves of every child bank");
-@@ -3150,6 +3557,7 @@
+@@ -3169,6 +3576,7 @@
      orphan.complete = 1;
      request_q.push_back(orphan);
      wait_quiet();
@@ -838,7 +843,7 @@
      check_errors();
  
      $display("errors: parent parity in both word halves of every parent bank");
-@@ -3157,9 +3565,18 @@
+@@ -3176,9 +3584,18 @@
        for (int half = 0; half < 2; half++) inject_parent_parity(bank, bank == 0 && half == 0, half);
      check_errors();
  
