@@ -434,11 +434,13 @@ and scan check, scan shift through every chain, the four-state reset
 simulation on the RTL and on the synthesized and placed netlists, the clock
 report, the port window and the Vt mix.
 
-The DRC deck judges 52 of the die's 260 windows in a run, and 12 compare
-points of the RTL-to-netlist check, in the APB error counters, rest on 20,000
-random cycles rather than a proof. The view checks above read back the
-abstract, the timing models and the SPEF, and time the block flat in a slice
-harness, but not in the real slice top, whose wires and neighbours are not
-known here. The SRAM macros have no layout, so the GDS holds them as empty
+The DRC deck judges 52 of the die's 260 windows in a run. 44 draws with
+different seeds on release 1.1's GDS, all clean, judged 226 windows together;
+34 were not judged, most along the die's edges and over the SRAM column at
+x 20 to 28 um (run 13). Twelve compare points of the RTL-to-netlist check, in
+the APB error counters, rest on 20,000 random cycles rather than a proof. The
+view checks above read back the abstract, the timing models and the SPEF, and
+time the block flat in a slice harness, but not in the real slice top, whose
+wires and neighbours are not known here. The SRAM macros have no layout, so the GDS holds them as empty
 cells and neither DRC nor LVS looks inside them. The drop is static, and the
 power comes from a simulation without cell delays, which leaves out glitches.

@@ -193,3 +193,12 @@ typical-only Liberty and are estimates.
      - 0
      - 7,238
      - Run 12: hand-off views read back, release 1.1.1
+   * - 13, bench checks and DRC draws on release 1.1.1
+     - bench, coverage, mutants and DRC draws, PASS
+     - +116.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 7,238
+     - Run 13: POP_COUNT bounded, mutant draws again, DRC union by window

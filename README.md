@@ -120,8 +120,11 @@ signoff` from a clean checkout of commit 58e3b32 gave SIGNOFF PASS for both
 configurations, and every project script and view check passed on both
 layouts (run 12). Commit 43b4c8c then added bench checks, and on it the bench,
 coverage and mutant checks of release 1.0 and `signoff run
-signoff/rcs_err_first.toml --release` passed. Nothing is pending in
-signoff/pending.
+signoff/rcs_err_first.toml --release` passed. Commit bb74ebe added two more
+bench checks (POP_COUNT against its floor, and the stalled-bank phases) and
+stated the free-handle buffer that POP_COUNT's floor rests on in the interface;
+on it the bench, coverage and mutant checks of both releases passed (run 13).
+Nothing is pending in signoff/pending.
 
 | Check | Result on release 1.1.1 (release 1.0 alike) |
 | --- | --- |
@@ -185,17 +188,20 @@ Release 1.1 adds these:
 - eqcheck ended without a verdict on the ECO's routed netlist (tools/README.rst),
   so the ECO's equivalence rests on sign-off's checks.
 - Mutant draws with seeds 2 to 6 catch 25, 30, 24, 26 and 29 of 30, and 20,
-  18, 20, 17 and 17 of 20, after the bench checks that commit 43b4c8c added
-  (run 12). Seeds 2 and 4 stay under the bar of 26. Every survivor left is
-  listed in run 12 with the interface section that leaves it unseen from the
-  ports (crossbar lane order, clock enables, the two-token read, reset values
-  written before they are read, latency under backpressure), but one: a child
-  bank's `popped` held at 0 lowers POP_COUNT, which the interface does not fix
-  and the model does not predict. The default draw, which sign-off uses,
-  catches 28 of 30 and 20 of 20.
-- 33 DRC draws on the release 1.1 GDS, all clean, together judged 222 of the
-  die's 260 windows, and 38 were not judged. The last fourteen draws added 10
-  (run 12).
+  18, 20, 18 and 18 of 20, after the bench checks of commits 43b4c8c and
+  bb74ebe (runs 12 and 13). Seeds 2 and 4 stay under the bar of 26. Every
+  survivor left is listed in run 12 with the interface section that leaves it
+  unseen from the ports: crossbar lane order, clock enables, the two-token
+  read, reset values written before they are read, and latency under
+  backpressure. The default draw, which sign-off uses, catches 28 of 30 and 20
+  of 20.
+- POP_COUNT is checked only against a floor: the free-list reads that the
+  handles handed out again since its last quiet read needed (Registers). The
+  floor is loose where children are freed between two reads.
+- 44 DRC draws on the release 1.1 GDS, all clean, together judged 226 of the
+  die's 260 windows; 34 were not judged: 11 in the east column, 12 along the
+  south and north edges, 9 over and beside the SRAM column at x 20 to 28 um and
+  2 inside (run 13). The twelve draws after seed 33 added 4 windows.
 
 Release 1.1.1 adds these:
 
