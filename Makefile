@@ -107,10 +107,10 @@ gds: $(FLOW_DIR)/final.gds
 
 $(STAMPS)/gds.sum: FORCE $(FLOW_DIR)/final.odb
 	@$(STAMP) $@ flow/gds.py $(FLOW_DIR)/final.def $(KLAYOUT_TECH) $(CELL_GDS) -- \
-	    $(call values,TECH_LEF SC_LEF SLVT_LEF MACRO_LEF GDS_ALLOW_EMPTY)
+	    $(call values,TECH_LEF SC_LEF SLVT_LEF MACRO_LEF GDS_ALLOW_EMPTY GDS_PIN_METAL)
 
 $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
-	FINAL_DEF=$(FLOW_DIR)/final.def FINAL_GDS=$@ $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	GDS_PIN_METAL=$(GDS_PIN_METAL) FINAL_DEF=$(FLOW_DIR)/final.def FINAL_GDS=$@ $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -2 $(FLOW_DIR)/logs/gds.log
 
@@ -500,8 +500,12 @@ abstract-check: NUM_CORES = 4
 abstract-check:
 	$(call view_check,abstract,$(call layout_script,scripts/check_abstract.tcl))
 
+# The GDS of releases 1.0 and 1.1 has no drawn metal under the pins that the block does not read.
+GDS_UNBACKED_PINS ?= flow/unbacked_pins_release_1_1.txt
+GDS_ABSTRACT_ARGS = $(if $(GDS_UNBACKED_PINS),--known-unbacked $(GDS_UNBACKED_PINS))
+
 gds-abstract-check:
-	$(call view_check,gds_abstract,$(KLAYOUT_PYTHON) scripts/check_gds_abstract.py)
+	$(call view_check,gds_abstract,$(KLAYOUT_PYTHON) scripts/check_gds_abstract.py $(GDS_ABSTRACT_ARGS))
 
 # the bad views that the two checks must refuse
 view-cases:

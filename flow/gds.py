@@ -13,6 +13,23 @@ tech.load(env["KLAYOUT_TECH"])
 options = tech.load_layout_options
 options.lefdef_config.lef_files = [env["TECH_LEF"], env["SC_LEF"], env["SLVT_LEF"], env["MACRO_LEF"]]
 options.lefdef_config.macro_resolution_mode = 1
+
+# Map each layer's pin purpose to its drawing layer as well, so that every DEF pin's own shape is
+# drawn as metal. Without it a pin that no wire of the block reaches has no metal under its label.
+pin_metal = env.get("GDS_PIN_METAL", "")
+if pin_metal not in ("", "0", "1"):
+    sys.exit(f"gds: GDS_PIN_METAL is {pin_metal}, not 0 or 1")
+if pin_metal == "1":
+    layer_map = options.lefdef_config.layer_map
+    suffix = options.lefdef_config.pins_suffix
+    names = [line.split(":")[0].strip() for line in layer_map.to_string().splitlines()]
+    metals = [name[:-len(suffix)] for name in names if name.endswith(suffix) and name[:-len(suffix)] in names]
+    if not metals:
+        sys.exit(f"gds: the layer map of {env['KLAYOUT_TECH']} has no {suffix} layer with a drawing layer")
+    for name in metals:
+        layer_map.mmap(db.LayerInfo(name + suffix), layer_map.logical(db.LayerInfo(name)))
+    print(f"gds: DEF pin shapes drawn as metal on {' '.join(metals)}", flush=True)
+
 layout = db.Layout()
 layout.dbu = tech.dbu
 print(f"gds: reading {env['FINAL_DEF']}", flush=True)

@@ -1,4 +1,5 @@
 """rcs GDS against the abstract"""
+import argparse
 import os
 import re
 import sys
@@ -107,13 +108,39 @@ def read_abstract(path):
     return macro
 
 
+def read_known(path):
+    """Title and pin names of a list of known unbacked pins: a title line, then one pin a line."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].strip():
+        raise ValueError(f"{path} has no title line")
+    names = []
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) > 1:
+            raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+        if words[0] in names:
+            raise ValueError(f"{path}:{number}: pin {words[0]} listed twice")
+        names.append(words[0])
+    return lines[0].strip(), names
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--known-unbacked", metavar="FILE",
+                        help="pins known to have no drawn metal under them, a title line and one pin a line")
+    args = parser.parse_args()
+
     checker = Checker()
     views = Path(os.environ["VIEWS_DIR"])
     gds_path = views / "final.gds"
     lef_path = views / "rcs.lef"
     technology = os.environ["KLAYOUT_TECH"]
-    missing = [str(path) for path in (gds_path, lef_path, Path(technology)) if not path.is_file()]
+    inputs = [gds_path, lef_path, Path(technology)]
+    if args.known_unbacked is not None:
+        inputs.append(Path(args.known_unbacked))
+    missing = [str(path) for path in inputs if not path.is_file()]
     checker.check("inputs", not missing, f"missing {', '.join(missing)}" if missing else f"GDS {gds_path}")
     if missing:
         return checker.finish()
@@ -238,18 +265,50 @@ def main():
     checker.check("labels", not problems, "; ".join(problems) if problems else
                   f"{count} labels, each on a shape of its own pin, for all {len(pins)} pins")
 
-    # Note the pins whose label has no drawn metal under it: a pin with no wire inside the
-    # block has its shape on the pin layer alone.
-    bare = []
-    for name, places in sorted(labels.items()):
-        for layer, x, y in places:
+    # Each pin shape must lie wholly on drawn metal of its layer, which a top's wire lands on. The
+    # pin purpose alone is not metal.
+    unbacked = []
+    for name, pin in sorted(pins.items()):
+        for layer, rect in pin["shapes"]:
+            box = db.Box(*[units(value - offset) for value, offset in zip(rect, (shift_x, shift_y) * 2)])
             index = find_layer(layer)
-            point = db.Box(x, y, x, y)
-            shapes = top.begin_shapes_rec_touching(index, point) if index is not None else None
-            if shapes is None or shapes.at_end():
-                bare.append(name)
+            metal = db.Region(top.begin_shapes_rec_touching(index, box)) if index is not None else db.Region()
+            if not (db.Region(box) - metal).is_empty():
+                unbacked.append(name)
+                break
+    print(f"gds abstract check: {len(unbacked)} pins with a shape not wholly on drawn metal", flush=True)
+
+    # Pins of a known list may lack the metal, and each listed pin must still lack it, so that
+    # the list is dropped once the GDS is mended.
+    known = []
+    if args.known_unbacked is not None:
+        title, known = read_known(args.known_unbacked)
+        print(f"gds abstract check: known unbacked pins from {args.known_unbacked}: {title}", flush=True)
+        strange = [name for name in known if name not in pins]
+        backed = [name for name in known if name in pins and name not in unbacked]
+        problems = []
+        if strange:
+            problems.append(f"listed names of no pin: {brief(strange)}")
+        if backed:
+            problems.append(f"listed pins with drawn metal under them: {brief(backed)}")
+        checker.check("known unbacked pins", bool(known) and not problems, "; ".join(problems) if problems else
+                      f"{len(known)} listed pins, each still without drawn metal under it"
+                      if known else f"{args.known_unbacked} lists no pin")
+    listed = [name for name in known if name in unbacked]
+    if listed:
+        print(f"     known fault, listed in {args.known_unbacked}: {len(listed)} pins without drawn metal "
+              f"under them: {', '.join(listed)}")
+
+    # every other pin on drawn metal
+    bare = [name for name in unbacked if name not in known]
+    shapes = sum(len(pin["shapes"]) for pin in pins.values())
     if bare:
-        print(f"     {len(bare)} labels lie on a pin shape with no drawn metal under it: {brief(bare, 6)}")
+        detail = f"pins with a shape not wholly on drawn metal of its layer: {brief(bare, 6)}"
+    elif listed:
+        detail = f"every pin shape on drawn metal of its layer but those of the {len(listed)} listed pins"
+    else:
+        detail = f"all {shapes} pin shapes of the {len(pins)} pins wholly on drawn metal of their layer"
+    checker.check("pin metal", not bare, detail)
 
     return checker.finish()
 
