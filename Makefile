@@ -202,8 +202,8 @@ view-timing:
 # every stage from the RTL to the GDS, the hand-off views and the picture of the routed layout
 all: gds views routed-picture
 
-# The whole sign-off, then the project's own checks, for release 1.0 and then for the ECO that
-# makes release 1.1. Every check runs, and the target fails if any of them failed.
+# The whole sign-off, then the project's own checks, for release 1.0 and then for the ECOs that
+# make releases 1.1 and 1.2. Every check runs, and the target fails if any of them failed.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-routed \
@@ -212,6 +212,7 @@ signoff: all
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	    $(MAKE) --no-print-directory eco-signoff || status=1; \
+	    $(MAKE) --no-print-directory hold-signoff || status=1; \
 	    exit $$status
 
 # sign-off's timing checks alone, between layouts
@@ -389,7 +390,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO
 
 # These rules stand only in the release's make, since the ECO's own calls give FLOW_DIR the
 # ECO's folder, where the release's stage rules already name these files.
-ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+ifeq ($(FLOW_DIR),$(BUILD)/flow)
 $(ECO_STAMPS)/cones.sum: FORCE $(NETLIST) $(ECO_NETLIST)
 	@$(STAMP) $@ flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) eco/$(ECO_NAME)/changed.txt -- $(call values,SC_LEF MACRO_LEF)
 
@@ -473,6 +474,92 @@ eco-reset-sim: eco-route
 ECO_BENCH_CHECKS ?= design,bench
 eco-bench: eco-source
 	signoff run signoff/rcs_$(ECO_NAME).toml --only $(ECO_BENCH_CHECKS) --out $(BUILD)/signoff/$(ECO_NAME).source
+
+# ----------------------------------------------------------------------------------------------
+# ECO port_hold: delay cells in front of the output port buffers of release 1.1's routed layout,
+# so that every output holds at the neighbours' registers, which gives release 1.2. Its
+# constraints are release 1.1's with the output hold budgets that the plan derives (Port hold).
+
+.PHONY: hold-route hold-gds hold-views hold-picture hold-all hold-signoff hold-clock-report hold-port-window \
+        hold-vt-mix hold-scan-shift hold-reset-sim hold-view-timing hold-abstract-check hold-gds-abstract-check
+
+HOLD_NAME = port_hold
+HOLD_DIR ?= $(BUILD)/eco/$(HOLD_NAME)
+HOLD_FLOW_DIR ?= $(HOLD_DIR)/flow
+HOLD_STAMPS = $(HOLD_DIR)/stamps
+HOLD_SDC = eco/$(HOLD_NAME)/rcs_func.sdc
+HOLD_SHIFT_SDC = eco/$(HOLD_NAME)/rcs_shift.sdc
+HOLD_VARS = PORT_BUFFER PORT_HOLD_CELL PORT_HOLD_MARGIN PORT_HOLD_CELLS_MAX ROUTING_ADJUSTMENT
+HOLD_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(HOLD_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+    SDC_FILE=$(HOLD_SDC) SHIFT_SDC_FILE=$(HOLD_SHIFT_SDC) GDS_PIN_METAL=1 GDS_UNBACKED_PINS= \
+    -o $(HOLD_FLOW_DIR)/eco.odb
+
+ifeq ($(FLOW_DIR),$(BUILD)/flow)
+$(HOLD_STAMPS)/eco.sum: FORCE eco-route
+	@mkdir -p $(HOLD_STAMPS)
+	@$(STAMP) $@ flow/port_hold_eco.tcl flow/corners.tcl flow/common.tcl /opt/signoff/sdc.tcl $(HOLD_SDC) $(HOLD_SHIFT_SDC) \
+	    $(ECO_FLOW_DIR)/final.def -- $(call values,$(COMMON_VARS) $(ECO_VARS) $(HOLD_VARS))
+
+$(HOLD_FLOW_DIR)/eco.odb: $(HOLD_STAMPS)/eco.sum
+	@mkdir -p $(HOLD_FLOW_DIR)/reports $(HOLD_FLOW_DIR)/logs
+	cp $(ECO_FLOW_DIR)/final.odb $(HOLD_FLOW_DIR)/start.odb
+	FLOW_DIR=$(HOLD_FLOW_DIR) SDC_FILE=$(HOLD_SDC) SHIFT_SDC_FILE=$(HOLD_SHIFT_SDC) $(call layout_script,flow/port_hold_eco.tcl) \
+	    > $(HOLD_FLOW_DIR)/logs/port_hold_eco.log 2>&1 || { tail -20 $(HOLD_FLOW_DIR)/logs/port_hold_eco.log; exit 1; }
+	@grep -v "delay cells, hold" $(HOLD_FLOW_DIR)/reports/port_hold_eco.txt
+endif
+
+hold-route: $(HOLD_FLOW_DIR)/eco.odb
+	$(HOLD_MAKE) route
+
+hold-gds: hold-route
+	$(HOLD_MAKE) gds
+
+hold-views: hold-gds
+	$(HOLD_MAKE) views
+
+hold-picture: hold-route
+	$(HOLD_MAKE) routed-picture
+
+hold-all: hold-gds hold-views hold-picture
+
+# The ECO's sign-off, then the project's own checks on its layout. The chains and the RTL are
+# release 1.1's, so the shift runs through the routed netlist against release 1.1's chain report
+# and the reset runs on the routed netlist alone.
+HOLD_SIGNOFF_DIR ?= $(BUILD)/signoff/$(HOLD_NAME)
+HOLD_OWN_CHECKS ?= hold-clock-report hold-port-window hold-vt-mix hold-scan-shift hold-reset-sim hold-view-timing \
+                   hold-abstract-check hold-gds-abstract-check
+hold-signoff: hold-all
+	signoff run signoff/rcs_$(HOLD_NAME).toml -j $(NUM_CORES) --out $(HOLD_SIGNOFF_DIR); status=$$?; \
+	    for check in $(HOLD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	    exit $$status
+
+hold-clock-report: hold-route
+	$(HOLD_MAKE) clock-report
+
+hold-port-window: hold-route
+	$(HOLD_MAKE) port-window
+
+hold-vt-mix: hold-route
+	$(HOLD_MAKE) vt-mix
+
+hold-view-timing: hold-views
+	$(HOLD_MAKE) view-timing
+
+hold-abstract-check: hold-views
+	$(HOLD_MAKE) abstract-check
+
+hold-gds-abstract-check: hold-views
+	$(HOLD_MAKE) gds-abstract-check
+
+hold-scan-shift: hold-route
+	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(HOLD_FLOW_DIR)/final.v \
+	    SCAN_REPORT=$(ECO_FLOW_DIR)/reports/scan_chains.txt SCAN_DIR=$(SIM_DIR)/$(HOLD_NAME)/scan_shift
+
+HOLD_RESET_DIR = $(SIM_DIR)/$(HOLD_NAME)/reset
+hold-reset-sim: hold-route
+	@mkdir -p $(HOLD_RESET_DIR)/routed
+	$(call cell_models,$(HOLD_FLOW_DIR)/final.v,$(HOLD_RESET_DIR)/routed/cells.v)
+	$(call reset_sim,$(HOLD_RESET_DIR)/routed,$(HOLD_RESET_DIR)/routed/cells.v $(MACRO_MODEL) $(HOLD_FLOW_DIR)/final.v)
 
 # ----------------------------------------------------------------------------------------------
 # Read-back of the hand-off views: the abstract against the routed netlist and DEF, with its pins

@@ -588,6 +588,76 @@ hold or output setup, the upper end by input setup or output hold.
 ``make port-window`` times each interface with the outside clock at these
 arrivals and prints the windows.
 
+Port hold
+~~~~~~~~~
+
+Releases 1.0 and 1.1 give each output a hold budget of zero from the mean
+register arrival. That takes the neighbour's register as clocked at that mean
+and as needing no hold time of its own, while a neighbour built to the 350 ps
+cap is clocked about 40 ps later at SS and 25 ps later at FF, and its
+DFFHQNx1 needs 10 to 23 ps of hold. Release 1.2 holds every output at such a
+neighbour. Its output hold budget is the neighbour's arrival at the cap, less
+this block's mean register arrival, plus the neighbour register's Liberty hold
+time, and at least the specification's 50 ps.
+
+The hold time is the worst entry of DFFHQNx1's hold table for a falling data
+edge, with data transitions up to 80 ps and clock transitions up to 40 ps,
+which cover the block's output buffers into 10 fF and a neighbour's leaf. The
+mean arrivals are those of release 1.1's registers (port window, run 14).
+
+.. list-table:: Output hold budget by clock and corner, in ps
+   :header-rows: 1
+   :widths: 14 12 16 16 14 14 14
+
+   * - Clock
+     - Corner
+     - Neighbour
+     - Mean arrival
+     - Hold time
+     - Sum
+     - Budget
+   * - ``clk``
+     - SS
+     - 350
+     - 307.7
+     - 23.0
+     - 65.3
+     - 66
+   * - ``clk``
+     - FF
+     - 205
+     - 179.7
+     - 14.3
+     - 39.6
+     - 50
+   * - ``pclk``
+     - SS
+     - 350
+     - 309.1
+     - 23.0
+     - 63.9
+     - 64
+   * - ``pclk``
+     - FF
+     - 205
+     - 172.5
+     - 14.3
+     - 46.8
+     - 50
+
+One SDC serves both corners, so each clock takes the larger budget: every
+output on ``clk`` (``cmp_``, ``rep_``, ``rel_`` and the scan outputs of chains 0
+to 22) has ``-min -66``, and every output on ``pclk`` (``apb_`` and the scan
+output of chain 23) has ``-min -64``. These constraints are in
+``eco/port_hold/`` and serve release 1.2 alone.
+
+With these budgets release 1.1's outputs miss hold by up to 34 ps at FF (``rel_``).
+The ECO puts HB4xp67 delay cells in front of each output's port buffer, one at
+a time, until the output holds by 5 ps. One cell adds 35 to 45 ps at FF and
+about twice that at SS, where the outputs have over 170 ps of setup slack, so
+every output needs one cell and none needs more than two. The ECO's goal is
+therefore at most 256 cells added for the 128 outputs.
+
 Clock tree
 ----------
 

@@ -120,6 +120,12 @@ export ROUTING_ADJUSTMENT = 0.25
 export ROUTE_TIME_LIMIT = 3600
 export ECO_HOLD_MARGIN = 5
 
+# Release 1.2 puts delay cells in front of each output's port buffer until the output holds by
+# the margin. The plan, Port hold, derives the number of cells.
+export PORT_HOLD_CELL = HB4xp67_ASAP7_75t_L
+export PORT_HOLD_MARGIN = 5
+export PORT_HOLD_CELLS_MAX = 4
+
 # final layout; each row is filled with fillers of its own threshold voltage
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -64,14 +64,6 @@ sources.VSS = [
     ["M9", 112.91, 154.0], ["M9", 112.91, 158.0], ["M9", 112.91, 162.0], ["M9", 112.91, 166.0], ["M9", 112.91, 170.0],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/rcs_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rcs_shift.sdc"]
-
 # the kit's register file, with the project's own model in place of the shipped one
 [[macro]]
 name = "fakeregfile_128x64"

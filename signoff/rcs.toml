@@ -1,5 +1,5 @@
 # rcs sign-off configuration
-include = ["signoff/rcs.limits.toml", "signoff/rcs.common.toml"]
+include = ["signoff/rcs.limits.toml", "signoff/rcs.common.toml", "signoff/rcs.modes.toml"]
 design = "design.json"
 
 [files]

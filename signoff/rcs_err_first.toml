@@ -1,5 +1,5 @@
 # rcs ECO err_first: ERR_FIRST on the routed layout of release 1.0 (release 1.1)
-include = ["signoff/rcs.limits.toml", "signoff/rcs.common.toml"]
+include = ["signoff/rcs.limits.toml", "signoff/rcs.common.toml", "signoff/rcs.modes.toml"]
 design = "eco/err_first/design.json"
 
 [files]
