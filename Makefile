@@ -154,19 +154,26 @@ views: $(VIEWS_DIR)/rcs.lef
 
 $(STAMPS)/views.sum: FORCE $(FLOW_DIR)/final.odb
 	@$(STAMP) $@ flow/views.tcl flow/model_corrections.py $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/final.def -- \
-	    $(call values,LIB_FILES FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES PLATFORM_DIR)
+	    $(call values,LIB_FILES FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES PLATFORM_DIR \
+	        MODEL_SETUP_MARGIN MODEL_SETUP_ARCS)
 
+# Releases 1.0 and 1.1 add a flat 12 ps to every input setup check. With MODEL_SETUP_ARCS at 1,
+# each input behind a full adder's CON to SN arc, which the model writer leaves out, gets instead
+# the arcs' delay as the views session times it.
 VIEW_SESSIONS = func:slow shift:slow func:fast shift:fast
 MODEL_SETUP_MARGIN = 12
+MODEL_SETUP_ARCS = 0
 $(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	for session in $(VIEW_SESSIONS); do \
 	    mode=$${session%%:*}; corner=$${session#*:}; log=$(FLOW_DIR)/logs/views_$${mode}_$$corner.log; \
-	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call layout_script,flow/views.tcl) > $$log 2>&1 \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SETUP_ARCS=$(MODEL_SETUP_ARCS) \
+	        $(call layout_script,flow/views.tcl) > $$log 2>&1 \
 	        || { tail -5 $$log; exit 1; }; \
 	    model=$(VIEWS_DIR)/rcs_$$corner.lib; sdc=$(SDC_FILE); \
 	    if [ $$mode = shift ]; then model=$(VIEWS_DIR)/rcs_shift_$$corner.lib; sdc=$(SHIFT_SDC_FILE); fi; \
-	    python3 flow/model_corrections.py --sdc $$sdc --setup-margin $(MODEL_SETUP_MARGIN) $$model || exit 1; \
+	    python3 flow/model_corrections.py --sdc $$sdc --setup-margin $(MODEL_SETUP_MARGIN) \
+	        $(if $(filter 1,$(MODEL_SETUP_ARCS)),--setup-arcs $${model%.lib}_setup_arcs.tsv) $$model || exit 1; \
 	done
 	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS_DIR)/
 	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEWS_DIR)/
@@ -492,6 +499,7 @@ HOLD_SHIFT_SDC = eco/$(HOLD_NAME)/rcs_shift.sdc
 HOLD_VARS = PORT_BUFFER PORT_HOLD_CELL PORT_HOLD_MARGIN PORT_HOLD_CELLS_MAX ROUTING_ADJUSTMENT
 HOLD_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(HOLD_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
     SDC_FILE=$(HOLD_SDC) SHIFT_SDC_FILE=$(HOLD_SHIFT_SDC) GDS_PIN_METAL=1 GDS_UNBACKED_PINS= \
+    MODEL_SETUP_MARGIN=0 MODEL_SETUP_ARCS=1 \
     -o $(HOLD_FLOW_DIR)/eco.odb
 
 ifeq ($(FLOW_DIR),$(BUILD)/flow)

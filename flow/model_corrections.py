@@ -10,14 +10,21 @@ from pathlib import Path
 # late derates, which is exact where every cell and wire on the path has the same derate: the
 # outputs leave registers on the clock tree, and no output path crosses an SRAM.
 #
-# The writer's setup checks of a few completion inputs, whose cones are the widest, come out
-# some ps kinder than the block's own timing of the same paths. Every input setup check gets the
-# margin given, which the inputs' setup slack of over 500 ps at the slice top easily carries.
+# The writer times the inputs' setup checks without the arcs that start at another output of a
+# cell, the full adder's CON to SN, so the checks of the completion valid inputs, whose cones hold
+# the adder trees, come out up to 9.3 ps kinder at SS. With --setup-arcs, each such check gets the
+# difference that the views session timed with and without those arcs, by the entry's data slew.
+# Every input setup check also gets the margin given, which the inputs' setup slack of over 500 ps
+# at the slice top easily carries.
 SCALED = {"rising_edge": None, "falling_edge": None, "min_clock_tree_path": "early",
           "max_clock_tree_path": "late"}
 KEPT = {"setup_rising", "hold_rising", "setup_falling", "hold_falling", "min_pulse_width",
         "minimum_period", "recovery_rising", "removal_rising"}
 NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
+
+# Entries at zero clock slew must match the timing without the arcs within this, in ps, or the
+# writer's fault is not the one timed.
+WRITER_TOLERANCE = 0.5
 
 
 def derates(sdc):
@@ -59,6 +66,98 @@ def shift_tables(lines, margin):
     return shifted
 
 
+def templates(lines):
+    found = {}
+    name = None
+    for line in lines:
+        start = re.match(r"\s*lu_table_template\s*\(\s*(\w+)\s*\)", line)
+        if start:
+            name = start.group(1)
+            found[name] = {"variables": [], "indices": []}
+            continue
+        if name is None:
+            continue
+        variable = re.match(r"\s*variable_\d\s*:\s*(\w+)", line)
+        index = re.match(r'\s*index_\d\s*\(\s*"([^"]*)"', line)
+        if variable:
+            found[name]["variables"].append(variable.group(1))
+        elif index:
+            found[name]["indices"].append([float(value) for value in index.group(1).split(",")])
+        elif "}" in line:
+            name = None
+    return found
+
+
+def read_setup_arcs(path):
+    timed = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["port", "clock", "edge", "slew", "with_arcs", "without_arcs"]:
+        sys.exit(f"model corrections: {path} does not start with the columns of the views session's setup times")
+    for line in lines[1:]:
+        port, clock, edge, slew, with_arcs, without_arcs = line.split("\t")
+        timed.setdefault((port, clock, edge), []).append((float(slew), float(with_arcs), float(without_arcs)))
+    return {key: sorted(points) for key, points in timed.items()}
+
+
+def interpolate(points, slew, column):
+    if slew <= points[0][0]:
+        return points[0][column]
+    for low, high in zip(points, points[1:]):
+        if slew <= high[0]:
+            return low[column] + (high[column] - low[column]) * (slew - low[0]) / (high[0] - low[0])
+    return points[-1][column]
+
+
+def add_arc_delays(lines, pin, timed, shapes, largest):
+    points = shape = None
+    entry = 0
+
+    def added(number):
+        nonlocal entry
+        value = float(number.group(0))
+        if points is None:
+            return number.group(0)
+        row, column = divmod(entry, len(shape["indices"][1]))
+        entry += 1
+        slews = dict(zip(shape["variables"], (shape["indices"][0][row], shape["indices"][1][column])))
+        data_slew = slews["constrained_pin_transition"]
+        without_arcs = interpolate(points, data_slew, 2)
+        if slews["related_pin_transition"] == 0 and abs(value - without_arcs) > WRITER_TOLERANCE:
+            sys.exit(f"model corrections: setup of {pin} at a data slew of {data_slew} ps is {value} ps in the "
+                     f"model and {without_arcs:.2f} ps in the block without the arcs, so the arcs do not explain it")
+        delay = interpolate(points, data_slew, 1) - without_arcs
+        largest[0] = max(largest[0], delay)
+        return f"{value + delay:.2f}"
+
+    out = []
+    edges = set()
+    in_values = False
+    for line in lines:
+        table = re.match(r"\s*(rise|fall)_constraint\s*\(\s*(\w+)\s*\)", line)
+        if table:
+            edge, name = table.groups()
+            points, shape, entry = timed.get(edge), shapes.get(name), 0
+            if points is not None:
+                slews = ["constrained_pin_transition", "related_pin_transition"]
+                if shape is None or sorted(shape["variables"]) != slews:
+                    sys.exit(f"model corrections: the {edge} setup table of {pin} is not by clock and data slew")
+                if shape["indices"][shape["variables"].index("related_pin_transition")][0] != 0:
+                    sys.exit(f"model corrections: the {edge} setup table of {pin} has no entry at zero clock slew")
+                edges.add(edge)
+        if "values" in line:
+            head, _, tail = line.partition("values")
+            line = head + "values" + NUMBER.sub(added, tail)
+            in_values = ");" not in line
+        elif in_values:
+            line = NUMBER.sub(added, line)
+            in_values = ");" not in line
+        out.append(line)
+    if edges != set(timed):
+        sys.exit(f"model corrections: {pin} was timed with the arcs for {sorted(timed)} edges, and its setup check "
+                 f"has tables for {sorted(edges)}")
+    return out
+
+
 def scale_tables(lines, factor):
     scaled = []
     in_delay = in_values = False
@@ -82,18 +181,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--setup-margin", type=float, required=True, help="ps added to every input setup check")
+    parser.add_argument("--setup-arcs", help="setup times of the inputs with and without the arcs that the writer "
+                        "leaves out, as the views session wrote them")
     parser.add_argument("model")
     args = parser.parse_args()
     early, late = derates(args.sdc)
     lines = Path(args.model).read_text().splitlines()
     if any("corrected by flow/model_corrections.py" in line for line in lines[:5]):
         sys.exit(f"model corrections: {args.model} is corrected already")
+    timed = {}
+    if args.setup_arcs:
+        for (port, clock, edge), points in read_setup_arcs(args.setup_arcs).items():
+            timed.setdefault((port, clock), {})[edge] = points
+    shapes = templates(lines)
 
-    counts = {"early": 0, "late": 0, "setup": 0}
+    counts = {"early": 0, "late": 0, "setup": 0, "arcs": 0}
+    largest = [0.0]
+    applied = set()
+    pin = None
     out = []
     index = 0
     while index < len(lines):
         line = lines[index]
+        named = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if named:
+            pin = named.group(1)
         if not re.match(r"\s*timing\s*\(\s*\)\s*{", line):
             out.append(line)
             index += 1
@@ -108,6 +220,12 @@ def main():
             group = scale_tables(group, early if side == "early" else late)
             counts[side] += 1
         elif kind in ("setup_rising", "setup_falling"):
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', text)
+            key = (pin, related.group(1) if related else None)
+            if key in timed:
+                group = add_arc_delays(group, pin, timed[key], shapes, largest)
+                applied.add(key)
+                counts["arcs"] += 1
             group = shift_tables(group, args.setup_margin)
             counts["setup"] += 1
         elif kind not in KEPT:
@@ -117,11 +235,19 @@ def main():
 
     if not counts["early"] or not counts["late"]:
         sys.exit(f"model corrections: {args.model} has {counts['early']} early and {counts['late']} late arcs to derate")
+    if set(timed) - applied:
+        sys.exit(f"model corrections: {args.model} has no setup check for {sorted(set(timed) - applied)}, "
+                 f"timed with the arcs")
+    note = f"input setup checks {args.setup_margin} ps later"
+    if args.setup_arcs:
+        note += (f", and {counts['arcs']} of them later by the arcs that the writer leaves out, "
+                 f"up to {largest[0]:.2f} ps")
     out.insert(1, f"/* corrected by flow/model_corrections.py: output and clock tree arcs derated by {early} and "
-                  f"{late}, input setup checks {args.setup_margin} ps later */")
+                  f"{late}, {note} */")
     Path(args.model).write_text("\n".join(out) + "\n")
     print(f"model corrections: {args.model}: {counts['early']} early arcs by {early}, {counts['late']} late arcs by "
-          f"{late}, {counts['setup']} setup checks by {args.setup_margin} ps")
+          f"{late}, {counts['setup']} setup checks by {args.setup_margin} ps"
+          + (f", {counts['arcs']} by the left-out arcs, up to {largest[0]:.2f} ps" if args.setup_arcs else ""))
 
 
 if __name__ == "__main__":

@@ -104,3 +104,105 @@ if {$corner eq "slow" && $mode eq "func"} {
     close $channel
 }
 puts "views: $views/$model.lib"
+
+# The model writer times the inputs' setup checks without the arcs that start at another output
+# of a cell, such as the full adder's CON to SN. With VIEW_SETUP_ARCS at 1, time each input behind
+# such an arc with and without them at the model's data slews, and write both setup times beside
+# the model, for the corrections to add the difference.
+if {[info exists ::env(VIEW_SETUP_ARCS)] && $::env(VIEW_SETUP_ARCS) eq "1"} {
+    # find the arcs that start at an output
+    set left_out {}
+    foreach lib_cell [get_lib_cells */*] {
+        foreach arc_set [$lib_cell timing_arc_sets] {
+            if {[get_property [$arc_set from] direction] eq "output"} {
+                lappend left_out [list $lib_cell [get_name [$arc_set from]] [get_name [$arc_set to]]]
+            }
+        }
+    }
+    set left_out [lsort -unique $left_out]
+
+    # list the inputs behind them
+    set behind {}
+    foreach arc $left_out {
+        lassign $arc lib_cell from to
+        set cells [get_cells -quiet -filter "ref_name == [get_name $lib_cell]" *]
+        if {[llength $cells]} {
+            lappend behind {*}[get_pins -of_objects $cells -filter "lib_pin_name == $to"]
+        }
+    }
+    set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+    set inputs {}
+    if {[llength $behind]} {
+        set input_names [lmap port [all_inputs] { get_full_name $port }]
+        foreach start [get_fanin -to $behind -startpoints_only -flat] {
+            set name [get_full_name $start]
+            if {$name in $input_names && $name ni $clock_ports} { lappend inputs $name }
+        }
+    }
+    set inputs [lsort -unique $inputs]
+    puts "views: [llength $left_out] arcs start at an output, [llength $behind] pins behind them,\
+        [llength $inputs] inputs in their cones"
+
+    # Time the inputs from each clock alone, free of the constraints' exceptions, as the writer
+    # does. The setup time is the delay from the port to the register less its clock arrival,
+    # plus the register's setup time.
+    set setup_file [open $views/${model}_setup_arcs.tsv w]
+    puts $setup_file [join {port clock edge slew with_arcs without_arcs} \t]
+    set largest {0 ""}
+    if {[llength $inputs]} {
+        set ports [get_ports $inputs]
+        unset_path_exceptions -from $ports
+        foreach clock [all_clocks] {
+            set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+            set_input_delay 0 -clock $clock $ports
+            set setup {}
+            foreach slew {0 5 10 20 40 80 160 320} {
+                set_input_transition $slew $ports
+                foreach state {with_arcs without_arcs} {
+                    if {$state eq "without_arcs"} {
+                        foreach arc $left_out {
+                            lassign $arc lib_cell from to
+                            set_disable_timing -from $from -to $to $lib_cell
+                        }
+                    }
+                    foreach name $inputs {
+                        foreach edge {rise fall} {
+                            foreach end [find_timing_paths -${edge}_from [get_ports $name] -path_delay max \
+                                    -group_path_count 1 -endpoint_path_count 1] {
+                                if {![$end is_check] || [get_name [$end target_clk]] ne [get_name $clock]} continue
+                                set start_arrival [get_property [lindex [get_property $end points] 0] arrival]
+                                set value [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start_arrival \
+                                    - [sta::time_sta_ui [$end target_clk_delay]] + [sta::time_sta_ui [$end margin]]}]
+                                dict set setup [list $name $edge $slew] $state $value
+                            }
+                        }
+                    }
+                }
+                foreach arc $left_out {
+                    lassign $arc lib_cell from to
+                    unset_disable_timing -from $from -to $to $lib_cell
+                }
+            }
+            unset_input_delay -clock $clock $ports
+
+            # write both setup times of each input, edge and slew
+            dict for {key times} $setup {
+                if {[dict size $times] != 2} {
+                    puts "views: $key of clock $clock_port was timed in one state only"
+                    exit 1
+                }
+                lassign $key name edge slew
+                set with_arcs [dict get $times with_arcs]
+                set without_arcs [dict get $times without_arcs]
+                puts $setup_file [join [list $name $clock_port $edge $slew [format %.3f $with_arcs] \
+                    [format %.3f $without_arcs]] \t]
+                if {$with_arcs - $without_arcs > [lindex $largest 0]} {
+                    set largest [list [expr {$with_arcs - $without_arcs}] "$name $edge at $slew ps"]
+                }
+            }
+        }
+    }
+    close $setup_file
+    puts [format "views: %s, setup times up to %.2f ps later with the arcs %s" $views/${model}_setup_arcs.tsv \
+        {*}$largest]
+}
