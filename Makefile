@@ -187,6 +187,7 @@ VIEW_TIMING_DIR ?= $(FLOW_DIR)/reports/view_timing
 VIEW_TIMING_RUNS ?= func:slow:$(NEIGHBOUR_ARRIVAL_SLOW) func:fast:$(NEIGHBOUR_ARRIVAL_FAST) \
                     shift:slow:$(NEIGHBOUR_ARRIVAL_SLOW) shift:fast:$(NEIGHBOUR_ARRIVAL_FAST)
 VIEW_TIMING_TOLERANCE = 3
+VIEW_TIMING_WINDOW_CHECK ?= enforced
 timer_script = sta -no_splash -exit $(1)
 view-timing:
 	@mkdir -p $(VIEW_TIMING_DIR); status=0; \
@@ -201,6 +202,7 @@ view-timing:
 	    for pid in $$pids; do wait $$pid || { status=1; ran=0; }; done; \
 	    grep -h "^view timing: \(SPEF\|parasitics\)\|^FAIL\|^failed" $$base.model.log $$base.flat.log; \
 	    [ $$ran = 1 ] && { scripts/view_timing_compare --model $$base.model.tsv --flat $$base.flat.tsv \
+	        --window-check $(VIEW_TIMING_WINDOW_CHECK) \
 	        --tolerance $(VIEW_TIMING_TOLERANCE) --out $$base.txt \
 	        --title "rcs timing model against the flat block, $$mode mode, $$corner corner, neighbours at $$arrival ps" \
 	        || status=1; }; echo; \
@@ -215,9 +217,17 @@ SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-routed \
               scan-shift-cases reset-sim reset-sim-cases view-timing abstract-check gds-abstract-check view-cases
+# Releases 1.0 and 1.1 miss output hold at the neighbours' figure once the neighbour's own hold
+# time counts (the integration notes, Reading the views back), so their port window and view
+# timing list the misses rather than fail. Release 1.2 enforces both.
+LISTED_HOLD_MISS = PORT_WINDOW_CHECK=listed VIEW_TIMING_WINDOW_CHECK=listed
+
 signoff: all
 	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
-	    for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	    for check in $(OWN_CHECKS); do \
+	        listed=; case $$check in port-window|view-timing) listed="$(LISTED_HOLD_MISS)";; esac; \
+	        $(MAKE) --no-print-directory $$check $$listed || status=1; \
+	    done; \
 	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    $(MAKE) --no-print-directory hold-signoff || status=1; \
 	    exit $$status
@@ -241,12 +251,14 @@ clock-report: $(FLOW_DIR)/final.odb
 PORT_WINDOW_DIR ?= $(FLOW_DIR)/reports/port_window
 PORT_WINDOW_RUNS ?= func:slow:$(NEIGHBOUR_ARRIVAL_SLOW) func:fast:$(NEIGHBOUR_ARRIVAL_FAST) \
                     shift:slow:$(NEIGHBOUR_ARRIVAL_SLOW) shift:fast:$(NEIGHBOUR_ARRIVAL_FAST)
+PORT_WINDOW_CHECK ?= enforced
 port-window: $(FLOW_DIR)/final.odb
 	@mkdir -p $(PORT_WINDOW_DIR); status=0; \
 	for run in $(PORT_WINDOW_RUNS); do \
 	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; arrival=$${rest#*:}; \
 	    report=$(PORT_WINDOW_DIR)/$$mode.$$corner.txt; \
-	    PORT_WINDOW_MODE=$$mode PORT_WINDOW_CORNER=$$corner PORT_WINDOW_NEIGHBOUR=$$arrival \
+	    PORT_WINDOW_CHECK=$(PORT_WINDOW_CHECK) PORT_WINDOW_MODE=$$mode PORT_WINDOW_CORNER=$$corner \
+	    PORT_WINDOW_NEIGHBOUR=$$arrival \
 	    PORT_WINDOW_DEF=$(FLOW_DIR)/final.def PORT_WINDOW_OUT=$$report \
 	        $(call layout_script,scripts/port_window.tcl) > $${report%.txt}.log 2>&1 || status=1; \
 	    cat $$report 2>/dev/null; grep -h "^port window\|^FAIL\|^failed" $${report%.txt}.log; echo; \
@@ -392,7 +404,7 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
 
 ECO_FLOW_DIR ?= $(ECO_DIR)/flow
 ECO_EDITS = $(ECO_FLOW_DIR)/eco_edits.tcl
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) $(LISTED_HOLD_MISS) \
     -o $(ECO_FLOW_DIR)/eco.odb -o $(NETLIST)
 
 # These rules stand only in the release's make, since the ECO's own calls give FLOW_DIR the

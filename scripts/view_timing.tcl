@@ -257,8 +257,13 @@ foreach {key cells} $capture {
     }
 }
 
-# write the slacks, and the worst of each group
+# Write the slacks, and the worst of each group. The head gives the run and the neighbours'
+# figure, from which the compare takes each group's window of neighbour arrivals.
 set channel [open $out_file w]
+puts $channel "# mode\t$mode"
+puts $channel "# corner\t$corner"
+puts $channel "# way\t$way"
+puts $channel "# neighbour\t$neighbour"
 set worst [dict create]
 foreach row $rows {
     lassign $row group clock direction check port slack
