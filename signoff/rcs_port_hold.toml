@@ -1,6 +1,6 @@
 # rcs ECO port_hold: output hold at the neighbours' registers, on the routed layout of release 1.1 (release 1.2)
 include = ["signoff/rcs_port_hold.limits.toml", "signoff/rcs.common.toml"]
-design = "eco/err_first/design.json"
+design = "eco/port_hold/design.json"
 
 [files]
 synth = "build/eco/err_first/synth/rcs.v"
