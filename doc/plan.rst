@@ -603,60 +603,62 @@ time, and at least the specification's 50 ps.
 The hold time is the worst entry of DFFHQNx1's hold table for a falling data
 edge, with data transitions up to 80 ps and clock transitions up to 40 ps,
 which cover the block's output buffers into 10 fF and a neighbour's leaf. The
-mean arrivals are those of release 1.1's registers (port window, run 14).
+mean arrival is release 1.1's, as sign-off's constraints helper takes it for
+the port budgets and, where larger budgets follow, as the port window takes it
+over the flops alone (run 14).
 
 .. list-table:: Output hold budget by clock and corner, in ps
    :header-rows: 1
-   :widths: 14 12 16 16 14 14 14
+   :widths: 12 10 14 22 14 16 12
 
    * - Clock
      - Corner
      - Neighbour
-     - Mean arrival
+     - Mean arrival, sign-off / port window
      - Hold time
      - Sum
      - Budget
    * - ``clk``
      - SS
      - 350
-     - 307.7
+     - 309.7 / 307.7
      - 23.0
-     - 65.3
+     - 63.3 / 65.3
      - 66
    * - ``clk``
      - FF
      - 205
-     - 179.7
+     - 181.3 / 179.7
      - 14.3
-     - 39.6
+     - 38.0 / 39.6
      - 50
    * - ``pclk``
      - SS
      - 350
-     - 309.1
+     - 308.0 / 309.1
      - 23.0
-     - 63.9
-     - 64
+     - 65.0 / 63.9
+     - 65
    * - ``pclk``
      - FF
      - 205
-     - 172.5
+     - 172.0 / 172.5
      - 14.3
-     - 46.8
+     - 47.3 / 46.8
      - 50
 
-One SDC serves both corners, so each clock takes the larger budget: every
+One SDC serves both corners, so each clock takes its largest budget: every
 output on ``clk`` (``cmp_``, ``rep_``, ``rel_`` and the scan outputs of chains 0
 to 22) has ``-min -66``, and every output on ``pclk`` (``apb_`` and the scan
-output of chain 23) has ``-min -64``. These constraints are in
+output of chain 23) has ``-min -65``. These constraints are in
 ``eco/port_hold/`` and serve release 1.2 alone.
 
 With these budgets release 1.1's outputs miss hold by up to 34 ps at FF (``rel_``).
 The ECO puts HB4xp67 delay cells in front of each output's port buffer, one at
 a time, until the output holds by 5 ps. One cell adds 35 to 45 ps at FF and
 about twice that at SS, where the outputs have over 170 ps of setup slack, so
-every output needs one cell and none needs more than two. The ECO's goal is
-therefore at most 256 cells added for the 128 outputs.
+each output needs one cell or two. The ECO's goal is therefore at most 256
+cells added for the 128 outputs.
 
 Clock tree
 ----------

@@ -33,7 +33,7 @@ set apb [at_mean_arrival pclk]
 # which needs its own hold time. The plan, Port hold, derives these figures from the block's
 # mean register arrivals and the neighbour's Liberty, at least 50 ps each.
 set core_hold 66
-set apb_hold 64
+set apb_hold 65
 
 # completion ports, west edge
 set_input_delay {*}$core -max 555 [get_ports {cmp_valid[*] cmp_token[*]}]
