@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again by a second reading of the plan and the
 requirements. Rows S6 and S7 come from a reading of the signed-off block before
-hand-off. Rows S8 to S17 come from the review of the plan of ERR_FIRST (release
+hand-off, and row S18 from the slice harness that read release 1.1.1's views
+back (run 12). Rows S8 to S17 come from the review of the plan of ERR_FIRST (release
 1.1) by a reviewer who had only the specification and that plan. Each row gives
 a failing case that was shown, its severity, the fix taken into the
 specification, and the bench run or layout run that covers it. Bench runs are
@@ -159,6 +160,11 @@ named by their ``+test`` value, and the ECO's runs apply to the patched RTL.
      - minor
      - Corrected. The plan lists the nets that gain loads, and the ECO's sign-off times them again.
      - Sign-off of the ECO layout (run 10)
+   * - S18
+     - Each output's hold budget of zero from the mean register arrival takes the neighbour's register as clocked at that mean and as needing no hold time. A neighbour built to the 350 ps cap is clocked 25 to 42 ps later and its DFFHQNx1 needs 10 to 23 ps of hold, so with real registers the APB outputs missed hold by 10.3 ps at FF and ``rel_`` by 1.4 ps.
+     - serious
+     - Release 1.2 gives the outputs hold budgets of 66 ps on ``clk`` and 65 ps on ``pclk`` (the plan, Port hold), met by delay cells in front of the output port buffers, and the port window counts the neighbour's Liberty hold and setup times.
+     - Slice harness of ``make view-timing`` on release 1.2's views, both modes at SS and FF, model and flat (run 14); sign-off's output hold at SS and FF in both modes (run 14)
 
 The review also worked these cases through and found them sound: errors of
 several numbers at one edge, errors of one number in several banks or groups,

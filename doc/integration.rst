@@ -47,6 +47,76 @@ abstract covers M1 to M7 but for the pins' access. Read the release 1.1.1 views
 in place of release 1.1's. The sections below describe them and the checks that
 read them back (run 12).
 
+Release 1.2
+-----------
+
+Release 1.2 holds every output at a neighbour register clocked at the 350 ps
+insertion cap, 205 ps at FF, with that register's own hold time counted, so
+that you need neither earlier neighbour clocks nor hold delay at the top. It
+is an ECO on release 1.1's routed layout: 164 HB4xp67 delay cells stand in
+front of the port buffers of 127 of the 128 outputs, one or two each, within
+4.9 um of the buffer. ``rep_ready`` needed none. No cell of release 1.1 moved, and the clock tree, its sinks, the
+pins and the outline are release 1.1's. ``make hold-views`` writes its views
+into ``build/eco/port_hold/flow/views/``.
+
+For the slice top it changes the following:
+
+- The block's constraints give each output a hold budget of 66 ps on ``clk``
+  and 65 ps on ``pclk`` past the mean register arrival, in place of zero (the
+  plan, Port hold). Output setup, input budgets and all else are release 1.1's.
+- Each output switches later than in release 1.1, by 30 to 50 ps at FF and
+  70 to 100 ps at SS. Output setup slack in the harness falls by up to 83 ps
+  at SS and stays over 680 ps.
+- Every output's window of neighbour arrivals now holds the cap with 26 to
+  50 ps to spare at FF (table below). Inputs are unchanged.
+- The timing models correct input setup at its cause, the full adder arcs that
+  the model writer leaves out (Tools, Hand-off views), in place of the 12 ps margin of
+  release 1.1.1.
+- The GDS draws every pin's shape as metal, the 25 unread inputs' too.
+
+.. list-table:: Window of neighbour arrivals each group tolerates in the harness, flat block, in ps (run 14)
+   :header-rows: 1
+   :widths: 22 10 24 24 20
+
+   * - Ports
+     - Clock
+     - SS, at 350
+     - FF, at 205
+     - Output hold at FF
+   * - ``cmp_``
+     - ``clk``
+     - 156.3 to 444.0
+     - 113.8 to 244.7
+     - 39.7
+   * - ``rep_``
+     - ``clk``
+     - 140.0 to 445.6
+     - 106.7 to 249.1
+     - 44.1
+   * - ``rel_``
+     - ``clk``
+     - 137.6 to 458.7
+     - 104.6 to 254.2
+     - 49.2
+   * - ``apb_``
+     - ``pclk``
+     - 161.8 to 425.8
+     - 109.0 to 231.1
+     - 26.1
+   * - ``scan_`` in shift
+     - ``clk``
+     - 158.2 to 436.8
+     - 111.8 to 243.0
+     - 38.0
+   * - ``scan_`` in shift
+     - ``pclk``
+     - 145.5 to 452.1
+     - 100.5 to 243.6
+     - 38.6
+
+Each window's lower end is set by input hold and its upper end by output hold.
+The model gives the same windows within 2.5 ps.
+
 Views
 -----
 
@@ -57,9 +127,12 @@ for that corner, and from the mode's constraints without their port drivers,
 because a model would otherwise count the driver of the clock port into every
 arc. The layout tool's model writer leaves the constraints' derates out of the
 output and clock tree arcs, and ``flow/model_corrections.py`` puts them back
-(0.95 early, 1.05 late). It also adds 12 ps to every input setup check, since
-the writer's setup checks of a few completion inputs came out up to 9.8 ps
-kinder than the block. The abstract's obstructions cover M1 to M7 whole, but
+(0.95 early, 1.05 late). The writer also times input setup without the arcs
+that start at another output of a cell, so that the checks of the completion
+valid inputs, whose cones pass full adders, came out up to 9.3 ps kinder than
+the block. Releases 1.0 to 1.1.1 add 12 ps to every input setup check for it.
+Release 1.2's views session times those inputs with and without the arcs, and
+the corrections add the difference by data slew. The abstract's obstructions cover M1 to M7 whole, but
 for an opening of two track pitches round each pin, and the M8 supply straps.
 
 .. list-table::
@@ -109,9 +182,11 @@ signoff`` runs them all.
      - Times the block in a slice harness twice, once as its timing model and
        once flat as its routed netlist with its SPEF, for each mode at each
        corner, and compares the slack through every port. It fails where the
-       model is kinder than the flat block by more than 3 ps at any port, and
+       model is kinder than the flat block by more than 3 ps at any port,
        where the SPEF names a net or pin that the netlist lacks or leaves a
-       driven net without parasitics.
+       driven net without parasitics, and where a group's window of neighbour
+       arrivals misses the neighbours' figure. For releases 1.0 to 1.1.1
+       ``make signoff`` lists that last miss rather than fail on it.
    * - ``make abstract-check``
      - Reads the abstract with the kit's technology LEF: outline, one pin for
        each port of the routed netlist, pin shapes, sides and order against
@@ -120,11 +195,14 @@ signoff`` runs them all.
        places the block in an empty die and routes every pin to the die's
        edge on M2 to M7.
    * - ``make gds-abstract-check``
-     - The GDS against the abstract: outline, pin shapes, and each pin's
-       label on a shape of its own pin.
+     - The GDS against the abstract: outline, pin shapes, each pin's label on
+       a shape of its own pin, and each pin shape wholly on drawn metal of its
+       layer. For releases 1.0 to 1.1.1 it reports the 25 unread inputs, which
+       have no metal under their pins, as a listed fault.
    * - ``make view-cases``
-     - Five bad views that the checks must refuse: a pin moved and one
-       missing, a pin on the wrong edge, a label off its pin, a model arc 10%
+     - Seven bad views that the checks must refuse: a pin moved and one
+       missing, a pin on the wrong edge, a label off its pin, a pin without
+       metal under it, a model arc 10% faster, model hold arcs of ``rel_`` 10%
        faster and a SPEF without one net.
 
 The harness clocks one outside register (DFFHQNx1) for each port bit at the
@@ -134,8 +212,11 @@ constraints assume, and each clock pin is driven through a BUFx2 too. The
 harness's own wires have no parasitics, and the flat run times the SPEF's port
 nets up to the port only, so the model reads output hold up to 2.4 ps kinder
 and output setup up to 3.7 ps harsher than the flat block. The tolerance of
-3 ps covers that. Input setup reads 11 to 17 ps harsher in the model, which is
-the added margin, and the inputs have over 500 ps of setup slack there.
+3 ps covers that. In release 1.1.1 input setup reads 11 to 17 ps harsher in
+the model, which is the added margin. In release 1.2 the model reads it from
+1.2 ps kinder to 10.0 ps harsher than the flat block at SS (``apb_pwrite``),
+where the harness's input slews fall between the model's table points. The
+inputs have over 500 ps of setup slack there.
 
 .. list-table:: Worst slack in the harness, flat block of release 1.1.1, in ps (run 12)
    :header-rows: 1
@@ -171,16 +252,21 @@ the added margin, and the inputs have over 500 ps of setup slack there.
      - 9788.2 / 9875.6
      - 92.7 / 2.1
 
-The outputs hold only a few ps at the neighbours' figure. The APB outputs miss
-it by 10.3 ps at FF and 0.2 ps at SS, and ``rel_`` by 1.4 ps at FF, where the
-port windows above leave room. Release 1.0's views give figures within 12 ps of
-these, and the same hold misses within 1.2 ps. The port windows come from the constraints,
-which take the neighbour's hold time as zero and count the clock pin's driver
-as a driving cell, while the harness has the neighbour's register (about 7 ps
-of hold at SS) and the clock pin's buffer as cells. Clock the APB master's port
+In releases 1.0 to 1.1.1 the outputs hold only a few ps at the neighbours'
+figure. The APB outputs miss it by 10.3 ps at FF and 0.2 ps at SS, and ``rel_``
+by 1.4 ps at FF. Release 1.0's views give figures within 12 ps of these, and
+the same hold misses within 1.2 ps. The port window of run 08 left room there,
+because it took the neighbour's hold time as zero. It now takes the
+neighbour's setup and hold times from the Liberty at the block's own output and
+clock slews, and on release 1.1 it shows the same misses, 7.4 ps for the APB
+outputs and 0.5 ps for ``rel_`` at FF (run 14). It stays a few ps kinder than
+the harness, which clocks the neighbour through a buffer with an ideal clock
+slew. Clock the APB master's port
 registers no later than 194 ps at FF and 349 ps at SS and the buffer manager's
-no later than 203 ps at FF, or add hold delay on those outputs at the top. A
-top that you time with the models sees the same figures within the tolerance.
+no later than 203 ps at FF, or add hold delay on those outputs at the top, if
+you use one of those releases. Release 1.2 needs neither (section Release 1.2).
+A top that you time with the models sees the same figures within the
+tolerance.
 
 Placement and pins
 ------------------
@@ -251,9 +337,10 @@ The ports tolerate a neighbour whose clock reaches its port registers anywhere
 in the windows below. Build the neighbours' trees inside them and no port needs
 a skew budget. A neighbour tree of 350 ps at SS arrives at about 205 ps at FF,
 by the ratio of this block's own tree (the plan, section Neighbour clock
-arrivals).
+arrivals). ``make port-window`` gives the windows with the neighbour's setup
+and hold times from its Liberty.
 
-.. list-table:: Outside clock arrivals that the ports tolerate
+.. list-table:: Outside clock arrivals that the ports of release 1.2 tolerate, port window (run 14)
    :header-rows: 1
    :widths: 28 12 30 30
 
@@ -263,32 +350,35 @@ arrivals).
      - FF (ps)
    * - ``cmp_``
      - ``clk``
-     - 245.4 to 405.1
-     - 154.9 to 222.0
+     - 246.7 to 447.6
+     - 155.7 to 248.0
    * - ``rep_``
      - ``clk``
-     - 229.3 to 388.3
-     - 147.8 to 217.8
+     - 230.5 to 458.3
+     - 148.6 to 250.0
    * - ``rel_``
      - ``clk``
-     - 223.2 to 387.1
-     - 144.3 to 214.5
+     - 228.0 to 471.2
+     - 146.4 to 255.8
    * - ``apb_``
      - ``pclk``
-     - 252.9 to 383.3
-     - 151.1 to 207.0
+     - 253.1 to 442.3
+     - 151.2 to 235.1
    * - ``scan_`` in shift
      - ``clk``
-     - 238.1 to 398.1
-     - 148.6 to 220.3
+     - 248.6 to 452.5
+     - 153.7 to 245.5
    * - ``scan_`` in shift
      - ``pclk``
-     - 235.7 to 408.1
-     - 142.2 to 218.9
+     - 236.2 to 471.7
+     - 142.4 to 248.7
 
 The narrowest point is the APB outputs at FF, where a ``pclk`` tree later than
-207.0 ps at the APB master's registers misses output hold. The windows hold
-with the port budgets below, which you must keep.
+235.1 ps at the APB master's registers misses output hold. In release 1.1 the
+same windows end at 197.6 ps for the APB outputs and 204.5 ps for ``rel_`` at
+FF, short of 205 ps, and in release 1.0 at 197.6 and 203.5 ps. The run 08
+windows of release 1.0, with the neighbour's hold time taken as zero, ended at
+207.0 ps. The windows hold with the port budgets below, which you must keep.
 
 .. list-table:: Port budgets
    :header-rows: 1

@@ -547,7 +547,9 @@ routes once more, and writes ``final.odb``, ``final.def`` and ``final.v``.
 cell's LEF view with its layout from the LVT and SLVT cell libraries, and
 writes ``final.gds``. The platform ships no layout of ``fakeregfile_128x64``,
 so its cell stays empty, and the script fails on any other cell without a
-layout. ``flow/picture.tcl`` and ``flow/palette.py`` draw
+layout. With ``GDS_PIN_METAL=1`` it maps each layer's pin purpose to the
+drawing layer as well, so that every pin's shape is drawn as metal, which the
+pins of the 25 unread inputs otherwise lack. ``flow/picture.tcl`` and ``flow/palette.py`` draw
 ``build/flow/rcs_routed.png``, 800 pixels wide in 256 colors.
 
 ``make views`` runs ``flow/views.tcl`` once for each mode at each corner, each
@@ -558,7 +560,11 @@ timer sees extracted wires only through a SPEF. Each writes the mode's timing
 model from its constraints without their port drivers, and
 ``flow/model_corrections.py`` then puts the derates into the output and clock
 tree arcs, which the writer leaves out, and adds 12 ps to every input setup
-check (run 12). At the slow corner the functional session also writes the
+check (run 12). The writer times input setup without the arcs that start at
+another output of a cell, the full adder's CON to SN. With
+``MODEL_SETUP_ARCS=1`` each session times the inputs behind such arcs with and
+without them, and the corrections add the difference by data slew in place of
+the margin (run 14). At the slow corner the functional session also writes the
 abstract LEF and replaces its obstructions by a cover of M1 to M7, open two
 track pitches round each pin, and the M8 supply straps. The target then copies
 the routed database, DEF, netlist, GDS and the constraints of both modes beside
@@ -630,6 +636,42 @@ The release's final stage then fills the rows and writes the layout. Sign-off's
 order, outline, placement and clock tree. Its exceptions are the 200 new
 registers, which the clock tree gains as sinks, and the 133 gates of the old
 read data cones that the ECO removed, each named in the configuration.
+
+Output hold ECO: release 1.2
+----------------------------
+
+Release 1.2 holds every output at a neighbour register clocked at the 350 ps
+cap, with the hold budgets that the plan derives (Port hold). It starts from
+release 1.1's ``final.odb``, and its targets write under
+``build/eco/port_hold/``: ``make hold-route``, ``hold-gds``, ``hold-views``,
+``hold-picture`` and ``hold-signoff``, which runs ``signoff/rcs_port_hold.toml``
+and the project's checks on the layout. The constraints of both modes are in
+``eco/port_hold/``, and the make calls of the ECO take them in place of the
+release's.
+
+``flow/port_hold_eco.tcl`` times the routed start on its extracted wires with
+release 1.2's constraints, both modes at SS and FF, and then works output by
+output:
+
+#. The fill is removed and every cell of the start is recorded with its place.
+#. Each output must be driven by its own port buffer, which drives nothing
+   else, or the stage stops.
+#. While the output's worst hold slack, over both corners of its mode, is under
+   ``PORT_HOLD_MARGIN`` (5 ps), an HB4xp67 is put on the buffer's input net in
+   front of the buffer, at the buffer's place, and the output is timed again.
+   An output that needs more than ``PORT_HOLD_CELLS_MAX`` (4) cells stops the
+   stage.
+#. Detailed placement legalizes the delay cells with every start cell locked,
+   and the stage stops if any start cell moved.
+#. The wires of the changed nets are removed and routed again, as in the
+   functional ECO, and the result is extracted and timed by output group.
+
+The buffer stays each output's driver, so the block's output drive and the
+sign-off's port buffer check are as in release 1.1. The delay cells hold no
+clock pin, and the tree and its sinks are untouched. The GDS of release 1.2 is
+written with ``GDS_PIN_METAL=1``, which draws every pin's shape as metal, and
+its timing models with ``MODEL_SETUP_ARCS=1`` in place of the 12 ps input setup
+margin (section Fill and views).
 
 Checks
 ------

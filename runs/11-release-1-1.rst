@@ -105,6 +105,6 @@ Not run
 -------
 
 Flat timing of the block inside a slice top, a read-back of the abstract LEF,
-the timing models and the SPEF, and eqcheck on the ECO's routed netlist, which
-ended without a verdict (tools/README.rst). The project's floorplan check does
+the timing models and the SPEF, and the equivalence checker on the ECO's routed netlist, which
+ended without a verdict (Tools, Functional ECO). The project's floorplan check does
 not run on the ECO, whose layout has no placed stage.

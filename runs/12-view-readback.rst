@@ -172,7 +172,7 @@ share of each layer open inside the outline (release 1.0):
 
 775 of the 798 signal pins lay under an obstruction of their own layer, and the
 trial route of all pins out of an empty die left one spacing violation beside
-``apb_prdata[27]``. The writer's options did not cure it (tools/README.rst), so
+``apb_prdata[27]``. The writer's options did not cure it (Tools, Hand-off views), so
 ``flow/views.tcl`` now writes the obstruction section itself: M1 to M7 whole
 but for two track pitches round each pin of the layer, and the M8 supply
 straps. With it both releases pass, and the trial route reaches all 798 pins

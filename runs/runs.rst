@@ -202,3 +202,12 @@ typical-only Liberty and are estimates.
      - 0
      - 7,238
      - Run 13: POP_COUNT bounded, mutant draws again, DRC union by window
+   * - 14, release 1.2 output hold ECO
+     - whole sign-off of the three releases with the view checks, PASS
+     - +116.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 7,255
+     - Run 14: release 1.2, every output held at the neighbours' registers

@@ -29,3 +29,18 @@ rcs_err_first,setup_slack_ns,0.116539
 rcs_err_first,synth_cells,42936
 rcs_err_first,timed_endpoints,40056
 rcs_err_first,wire_length_um,319627
+rcs_port_hold,bench_completions_per_kcycle,3998
+rcs_port_hold,bench_release_latency_cycles,11
+rcs_port_hold,cell_area_um2,7255.17
+rcs_port_hold,core_area_um2,22881.4
+rcs_port_hold,die_area_um2,24245.7
+rcs_port_hold,excepted_endpoints,5402
+rcs_port_hold,exceptions,20
+rcs_port_hold,hold_slack_ns,0.004522
+rcs_port_hold,max_delays_ns,1.111
+rcs_port_hold,period_ns,1.111
+rcs_port_hold,power_mw,175.494
+rcs_port_hold,setup_slack_ns,0.116539
+rcs_port_hold,synth_cells,42936
+rcs_port_hold,timed_endpoints,40056
+rcs_port_hold,wire_length_um,319933

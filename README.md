@@ -134,6 +134,50 @@ Nothing is pending in signoff/pending.
 | GDS against the abstract: outline and each pin's label on its pin | passed |
 | Five bad views (pin moved and one missing, pin on the wrong edge, label off its pin, faster model arc, SPEF without a net) | each refused |
 
+## Release 1.2
+
+Release 1.2 holds every output at a neighbour register clocked at the 350 ps
+insertion cap (205 ps at FF), with that register's own hold time counted, so
+that the block drops beside its neighbours without earlier neighbour clocks or
+hold delay at the slice top. Releases 1.0 to 1.1.1 miss it: with real
+registers at the neighbours their APB outputs miss hold by 10.3 ps at FF and
+the release outputs by 1.4 ps. Release 1.2's constraints give each output a
+hold budget of 66 ps on `clk` and 65 ps on `pclk` past the mean register
+arrival, derived in the plan (Port hold), against the specification's 50 ps at
+least. It is an ECO on release 1.1's routed layout, `make hold-route`, which
+puts 164 delay cells in front of the port buffers of 127 of the 128 outputs and routes the
+changed nets; no cell of release 1.1 moves (see the layout guide, Output hold
+ECO). Its sign-off configuration is `signoff/rcs_port_hold.toml`, with its
+constraints in `eco/port_hold/`, a `[frozen]` table against release 1.1's
+layout and the ECO's goals. RTL, pins, pin order, outline, placement, clock
+tree and input budgets are release 1.1's.
+
+Its views also mend two faults that reading back release 1.1.1 found: every
+pin of the abstract now has drawn metal under it in the GDS, the 25 unread
+inputs' too, and the timing models correct input setup at its cause, a full
+adder arc that the model writer leaves out, in place of a flat 12 ps.
+
+<img src="doc/images/rcs_port_hold_routed.png" width="300" alt="Routed layout of rcs, release 1.2">
+
+| Target | Limit | Release 1.2 (run 14) | Release 1.1 (runs 10, 11) |
+| --- | --- | --- | --- |
+| Setup at SS, `func` | slack at least 0 | +116.5 ps | +116.5 ps |
+| Hold at FF and SS, inside the block | slack at least 0 | +4.5 ps | +4.5 ps |
+| Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -66 ps (`clk`), -65 ps (`pclk`), met | `-min` 0 |
+| Outputs at a real neighbour register at 350 ps (SS) and 205 ps (FF), slice harness | slack at least 0 | +26.1 ps worst (APB at FF) | -10.3 ps (APB at FF) |
+| Clock insertion delay | at most 350 ps | 345.0 ps (`clk`), 331.2 ps (`pclk`) at SS | 345.0 ps, 331.2 ps |
+| Clock skew | at most 80 ps | 21.5 ps at SS | 21.4 ps |
+| Hold buffers | under 10% of cell area | 3.8% (276 um2) | 3.6% (259 um2) |
+| SLVT share of cells | at most 28% | 1.1% (568 of 49,946) | 1.1% (568 of 49,782) |
+| Static IR drop per rail | at most 2.5% | 1.72% VDD (estimate) | 1.72% |
+| No cell of release 1.1 moved (ECO goal) | 0 | 0 | |
+| Cells added (ECO goal) | at most 256 | 164 (0 removed, 0 resized, 294 nets rerouted) | |
+| Router and deck violations | none | 0 | 0 |
+
+`signoff run signoff/rcs_port_hold.toml` gave SIGNOFF PASS on the ECO layout
+of commit f31e323, with output hold met at SS and FF in both modes (+12.5 ps
+at FF, APB) and every project script and view check passing on it (run 14).
+
 ## Known limits
 
 - Two mutants survive within the bars (run 08, 28 of 30 and 20 of 20 caught).
@@ -156,12 +200,15 @@ Nothing is pending in signoff/pending.
   says nothing of crossbar fairness between ports.
 - The cells fill 51.6% of the frozen core, against 54% at RTL freeze, since the
   create queues shrank after the freeze and the outline stays fixed.
-- The APB outputs tolerate a `pclk` neighbour up to 207.0 ps at FF, 2 ps beyond
-  the 205 ps that a 350 ps tree gives there, by the port window, which takes
-  the neighbour's hold time as zero. With real registers at the neighbours (run
-  12) they miss hold by 10.3 ps at 205 ps and the release outputs by 1.4 ps, so
-  the slice top must clock those neighbours earlier or add hold delay (the
-  integration notes, Reading the views back).
+- Releases 1.0 to 1.1.1 do not hold their outputs at a neighbour register at
+  the 350 ps cap. With real registers at the neighbours (run 12) the APB
+  outputs miss hold by 10.3 ps at 205 ps at FF and the release outputs by
+  1.4 ps, so a slice top that uses them must clock those neighbours earlier or
+  add hold delay (the integration notes, Reading the views back). The port
+  window, which now takes the neighbour's hold time from its Liberty, shows the
+  same misses (7.4 and 0.5 ps on release 1.1, run 14), and `make signoff`
+  lists them for those releases rather than failing on them. Release 1.2 mends
+  this.
 - The IR drop takes 7.98 mW in each macro: 4.98 mW from its typical Liberty on
   the workload, and the specification's 3 mW, which sign-off adds on top.
 - Macro timing, power and IR drop rest on the abstract, typical-only SRAM model.
@@ -185,7 +232,7 @@ Release 1.1 adds these:
 - The project's floorplan check judges a placed layout, which the ECO does not
   have. The ECO's outline, pins, pin order and placement are held by sign-off's
   `[frozen]` check instead.
-- eqcheck ended without a verdict on the ECO's routed netlist (tools/README.rst),
+- The equivalence checker ended without a verdict on the ECO's routed netlist (Tools, Functional ECO),
   so the ECO's equivalence rests on sign-off's checks.
 - Mutant draws with seeds 2 to 6 catch 25, 30, 24, 26 and 29 of 30, and 20,
   18, 20, 18 and 18 of 20, after the bench checks of commits 43b4c8c and
@@ -206,12 +253,31 @@ Release 1.1 adds these:
 Release 1.1.1 adds these:
 
 - Every input setup check of the timing models carries 12 ps of margin, for a
-  fault of the model writer whose cause was not found (run 12). The inputs
-  have over 500 ps of setup slack in the slice harness.
+  fault of the model writer whose cause run 12 did not find. Run 14 found it
+  (a full adder arc that the writer leaves out), and release 1.2's models
+  correct it; those of releases 1.0 to 1.1.1 keep the margin. The inputs have
+  over 500 ps of setup slack in the slice harness.
 - The slice harness stands for the slice top with one register for each port
   bit and 10 fF of wire. The real top's wires and neighbours are not known here.
 - 25 inputs that the block does not read (`apb_paddr[1:0]`, `apb_pwdata[31:9]`)
-  have pin shapes with no drawn metal under them in the GDS.
+  have pin shapes with no drawn metal under them in the GDS of releases 1.0 to
+  1.1.1. The GDS check lists them for those releases; release 1.2 draws them.
+
+Release 1.2 adds these:
+
+- The neighbour register's hold time in the budgets is the worst entry of
+  DFFHQNx1's table for data transitions up to 80 ps and clock transitions up
+  to 40 ps. A neighbour whose leaves switch more slowly needs more hold time
+  than the budget allows for, about 4 ps more at a clock transition of 80 ps
+  at SS.
+- Each output switches 30 to 50 ps later at FF and 70 to 100 ps later at SS
+  than in release 1.1, which the outputs' setup slack of over 680 ps in the
+  harness carries.
+- The model reads some input setup checks up to 10.0 ps harsher than the flat
+  block (`apb_pwrite` at SS), where the harness's input slews fall between the
+  model's table points.
+- DRC of release 1.2's GDS rests on sign-off's one draw of the deck's windows.
+  The draws of release 1.1's GDS (run 13) were not repeated on it.
 
 ## Building
 
@@ -235,12 +301,14 @@ the placed layout.
 | `make views` | LEF, Liberty of both modes and SPEF at SS and FF, netlist, DEF, GDS and SDC under `build/flow/views/` |
 | `make view-timing` | The timing models against the flat block with its SPEF in a slice harness, both modes at SS and FF |
 | `make abstract-check`, `make gds-abstract-check`, `make view-cases` | The abstract and the GDS read back, and the bad views that the view checks must refuse |
-| `make signoff` | `make all`, the whole sign-off run and the project's own scripts, for release 1.0 and then for the ECO of release 1.1 |
+| `make signoff` | `make all`, the whole sign-off run and the project's own scripts, for release 1.0 and then for the ECOs of releases 1.1 and 1.2 |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make vt-mix` | Clock tree by sink group, Vt mix |
 | `make port-window` | Port timing against the neighbours' clock arrivals, both modes at SS and FF |
 | `make eco-route`, `make eco-views` | The ERR_FIRST ECO on release 1.0's routed layout, and its hand-off views, under `build/eco/err_first/` |
 | `make eco-signoff` | The ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
+| `make hold-route`, `make hold-views` | The output hold ECO on release 1.1's routed layout, and its hand-off views, under `build/eco/port_hold/` |
+| `make hold-signoff` | The output hold ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
 
 ## Documents
 
