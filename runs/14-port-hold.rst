@@ -154,15 +154,29 @@ simulation of the routed netlist (11 passed), view timing, the abstract check
 the 800 pins on drawn metal).
 
 
+The release run, ``signoff run signoff/rcs_port_hold.toml --release``, then
+passed on the same build with the files of commit 7cb187a, in 64 minutes:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed   (99.46% lines, 99.34% branches)
+   PASS  mutants      2 of 2 items passed   (28 of 30, 20 of 20)
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS rcs_port_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Three more DRC draws on release 1.2's GDS (seeds 2, 3 and 4) were clean.
+With the release run's draw they judged 131 of the die's 260 windows
+(``scripts/drc_windows``).
+
 What failed or went unchecked
 -----------------------------
 
 - The first sign-off run of release 1.2 failed only its ``record`` check, since
   ``runs/signoff.csv`` had no row for the new configuration. A second run with
   ``--record`` wrote them.
-- DRC of release 1.2's GDS rests on sign-off's one draw of the deck's windows.
-  Run 13's 44 draws were made on release 1.1's GDS, which differs by the 164
-  cells, their wires and the drawn pin metal.
+- DRC of release 1.2's GDS rests on four draws of the deck's windows, 131 of
+  the die's 260 windows. Run 13's 44 draws were made on release 1.1's GDS,
+  which differs by the 164 cells, their wires and the drawn pin metal.
 - The hold time in the budgets assumes neighbour clock transitions up to 40 ps.
   The real neighbours' trees are not known here.
 - Input setup in release 1.2's models reads up to 10.0 ps harsher than the flat

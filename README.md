@@ -163,7 +163,7 @@ adder arc that the model writer leaves out, in place of a flat 12 ps.
 | --- | --- | --- | --- |
 | Setup at SS, `func` | slack at least 0 | +116.5 ps | +116.5 ps |
 | Hold at FF and SS, inside the block | slack at least 0 | +4.5 ps | +4.5 ps |
-| Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -66 ps (`clk`), -65 ps (`pclk`), met | `-min` 0 |
+| Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -66 ps (`clk`), -65 ps (`pclk`); +93.4 ps at SS, +12.5 ps at FF | `-min` 0 |
 | Outputs at a real neighbour register at 350 ps (SS) and 205 ps (FF), slice harness | slack at least 0 | +26.1 ps worst (APB at FF) | -10.3 ps (APB at FF) |
 | Clock insertion delay | at most 350 ps | 345.0 ps (`clk`), 331.2 ps (`pclk`) at SS | 345.0 ps, 331.2 ps |
 | Clock skew | at most 80 ps | 21.5 ps at SS | 21.4 ps |
@@ -177,6 +177,8 @@ adder arc that the model writer leaves out, in place of a flat 12 ps.
 `signoff run signoff/rcs_port_hold.toml` gave SIGNOFF PASS on the ECO layout
 of commit f31e323, with output hold met at SS and FF in both modes (+12.5 ps
 at FF, APB) and every project script and view check passing on it (run 14).
+`signoff run signoff/rcs_port_hold.toml --release` then passed with the files
+of commit 7cb187a. Nothing is pending in signoff/pending.
 
 ## Known limits
 
@@ -276,8 +278,8 @@ Release 1.2 adds these:
 - The model reads some input setup checks up to 10.0 ps harsher than the flat
   block (`apb_pwrite` at SS), where the harness's input slews fall between the
   model's table points.
-- DRC of release 1.2's GDS rests on sign-off's one draw of the deck's windows.
-  The draws of release 1.1's GDS (run 13) were not repeated on it.
+- Four DRC draws on release 1.2's GDS, all clean, judged 131 of the die's 260
+  windows. The 44 draws of run 13 were made on release 1.1's GDS.
 
 ## Building
 
