@@ -154,8 +154,25 @@ simulation of the routed netlist (11 passed), view timing, the abstract check
 the 800 pins on drawn metal).
 
 
-The release run, ``signoff run signoff/rcs_port_hold.toml --release``, then
-passed on the same build with the files of commit 7cb187a, in 64 minutes:
+``make signoff`` then rebuilt all three releases from a clean checkout of
+commit 7cb187a, in an empty build folder and with an empty home folder, and
+passed in 191.4 minutes on a machine shared with other runs:
+
+.. code-block:: text
+
+   make signoff (191.4 min, commit 7cb187a)
+   SIGNOFF PASS rcs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rcs_err_first: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rcs_port_hold: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   every project script and view check of the three layouts: passed
+   view timing of releases 1.0 and 1.1.1: window misses listed (APB at SS and FF, rel_ at FF)
+   view timing of release 1.2: window check enforced, every group holds, all four runs
+
+Its release 1.2 layout is the same as this run's ECO layout (identical DEF).
+The lock check had no lock folder to compare with in the clean checkout's
+place, and the CI run and the release run compare it. The release run,
+``signoff run signoff/rcs_port_hold.toml --release``, passed on the ECO layout
+with the files of commit 7cb187a, in 64 minutes:
 
 .. code-block:: text
 
