@@ -116,12 +116,27 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
     # Band widths share the room left by the five macro columns in proportion to band area. A
     # band narrower than MIN_BAND_WIDTH gets that width, as a routing channel, and the rest share
-    # what remains.
+    # what remains. A grade that keeps another layout's floorplan takes its band widths from that
+    # layout's band report (FLOORPLAN_BANDS) instead, so that its macros and pins stand where
+    # they stand there.
     set room [expr {$core_width - 5 * $column_width}]
     set floor $::env(MIN_BAND_WIDTH)
     set sharing $bands
     set band_width [dict create]
-    while {1} {
+    if {[info exists ::env(FLOORPLAN_BANDS)] && $::env(FLOORPLAN_BANDS) ne ""} {
+        set report [open $::env(FLOORPLAN_BANDS)]
+        foreach line [split [read $report] "\n"] {
+            if {[llength $line] == 4 && [lindex $line 0] in $bands} {
+                dict set band_width [lindex $line 0] [lindex $line 3]
+            }
+        }
+        close $report
+        if {[dict size $band_width] != [llength $bands]} {
+            error "$::env(FLOORPLAN_BANDS) gives widths for [dict keys $band_width], not for each of $bands"
+        }
+        set sharing {}
+    }
+    while {[llength $sharing]} {
         set shared_area 0.0
         foreach band $sharing { set shared_area [expr {$shared_area + [dict get $band_area $band]}] }
         set shared_room [expr {$room - $floor * ([llength $bands] - [llength $sharing])}]
@@ -195,14 +210,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set tap_area $measured
 }
 
-# report the bands
+# report the bands, with widths to 1e-6 um so that a grade can take them over exactly
 set out [open $reports/floorplan_bands.txt w]
-puts $out [format "%-10s %10s %10s %10s" band "area um2" "x0 um" "width um"]
+puts $out [format "%-10s %10s %12s %12s" band "area um2" "x0 um" "width um"]
 foreach column $layout {
     set band [lindex $column 0]
     lassign [dict get $band_span $band] left right
     set area [expr {[dict exists $band_area $band] ? [dict get $band_area $band] : 0.0}]
-    puts $out [format "%-10s %10.1f %10.2f %10.2f" $band $area $left [expr {$right - $left}]]
+    puts $out [format "%-10s %10.1f %12.6f %12.6f" $band $area $left [expr {$right - $left}]]
 }
 puts $out [format "cells %.1f um2, macros %.1f um2, taps %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
     $cell_area $macro_area $measured $core_width $core_height [expr {100 * $reached}]]
