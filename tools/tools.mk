@@ -23,9 +23,9 @@ EQ_LIB_FILES ?= $(LIB_FILES)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 
 # Equivalence of a placed netlist with the RTL, with scan held off and the scan outputs taken
-# off both sides: $(call equivalence,WORK_DIR,NETLIST,RTL_FILES). The checker refuses a path
-# through a symbolic link and inputs in its working folder, so it runs in the real folder with
-# its inputs one folder below.
+# off both sides, on the layout's threads: $(call equivalence,WORK_DIR,NETLIST,RTL_FILES). The
+# checker refuses a path through a symbolic link and inputs in its working folder, so it runs in
+# the real folder with its inputs one folder below.
 comma := ,
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -33,7 +33,8 @@ define equivalence
 	    --findings $(1)/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
 	python3 tools/eqcheck/strip_port.py $(2) scan_out $(1)/in/placed.v
 	cp -r $(EQ_STAGES) $(1)/in/stages
-	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIB_FILES),'$(lib)'))|" tools/eqcheck/rcs.job > $(1)/rcs.job
+	sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIB_FILES),'$(lib)'))|" \
+	    -e "s|@THREADS@|$(NUM_CORES)|" tools/eqcheck/rcs.job > $(1)/rcs.job
 	cd $$(realpath $(1)) && $(EQCHECK) --config rcs.job > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
 
