@@ -3,6 +3,11 @@
 include flow/settings.mk
 include tools/tools.mk
 
+# A speed grade's own settings, which its make call names (section Release 1.3 below)
+ifdef GRADE_SETTINGS
+include $(GRADE_SETTINGS)
+endif
+
 BUILD ?= build
 export SYNTH_DIR ?= $(BUILD)/synth
 export FLOW_DIR ?= $(BUILD)/flow
@@ -13,7 +18,7 @@ STAMP = scripts/stamp
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: all views view-timing synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
+.PHONY: path-budget release-signoff release-test all views view-timing synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
         vt-mix port-window report-cases picture equivalence early flow-check flow-check-cases ci-flow signoff-source test tcl clean-flow FORCE
 
 # Each stage runs when the content of what it reads changes: its script, the files before it
@@ -69,7 +74,7 @@ $(3): $(STAMPS)/$(1).sum
 	$$(call layout,$(1))
 endef
 
-$(eval $(call stage,floorplan,$(NETLIST),$(FLOW_DIR)/floorplan.odb,$(FLOORPLAN_VARS)))
+$(eval $(call stage,floorplan,$(NETLIST) $(FLOORPLAN_BANDS),$(FLOW_DIR)/floorplan.odb,$(FLOORPLAN_VARS)))
 $(eval $(call stage,pdn,$(FLOW_DIR)/floorplan.odb,$(FLOW_DIR)/pdn.odb,$(PDN_VARS)))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/pdn.odb,$(FLOW_DIR)/scan_swap.odb,$(SCAN_SWAP_VARS)))
 $(eval $(call stage,global_place,$(FLOW_DIR)/scan_swap.odb,$(FLOW_DIR)/global_place.odb,$(GLOBAL_PLACE_VARS)))
@@ -131,9 +136,10 @@ equivalence: $(FLOW_DIR)/detail_place.odb
 	$(call equivalence,$(EQ_DIR),$(FLOW_DIR)/detail_place.v,$(RTL_FILES))
 
 # constraints and taps on the placed layout, before routing
+SIGNOFF_CONFIG ?= signoff/rcs.toml
 EARLY_DIR ?= $(BUILD)/signoff/rcs.early
 early: $(FLOW_DIR)/detail_place.odb
-	signoff run signoff/rcs.toml --early $(FLOW_DIR)/detail_place.def --out $(EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(EARLY_DIR)
 
 # floorplan and scan against the plan, and the bad inputs that the check must refuse
 flow-check: $(FLOW_DIR)/detail_place.odb
@@ -212,29 +218,41 @@ view-timing:
 all: gds views routed-picture
 
 # The whole sign-off, then the project's own checks, for release 1.0 and then for the ECOs that
-# make releases 1.1 and 1.2. Every check runs, and the target fails if any of them failed.
+# make releases 1.1 and 1.2, and beside that chain for the 1 GHz grade, release 1.3. Every
+# check runs, and the target fails if any of them failed. The grade's output is kept in its
+# own log and shown once both have ended.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-routed \
               scan-shift-cases reset-sim reset-sim-cases view-timing abstract-check gds-abstract-check view-cases
 # Releases 1.0 and 1.1 miss output hold at the neighbours' figure once the neighbour's own hold
 # time counts (the integration notes, Reading the views back), so their port window and view
-# timing list the misses rather than fail. Release 1.2 enforces both.
+# timing list the misses rather than fail. Releases 1.2 and 1.3 enforce both.
 LISTED_HOLD_MISS = PORT_WINDOW_CHECK=listed VIEW_TIMING_WINDOW_CHECK=listed
+HOLD_WINDOW_ARGS ?= $(LISTED_HOLD_MISS)
 
-signoff: all
-	signoff run signoff/rcs.toml -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
-	    for check in $(OWN_CHECKS); do \
-	        listed=; case $$check in port-window|view-timing) listed="$(LISTED_HOLD_MISS)";; esac; \
-	        $(MAKE) --no-print-directory $$check $$listed || status=1; \
-	    done; \
+signoff: eco-source $(FLOW_DIR)/floorplan.odb
+	@mkdir -p $(BUILD)/signoff
+	{ $(GRADE_MAKE) release-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
+	    $(MAKE) --no-print-directory release-signoff; status=$$?; \
 	    $(MAKE) --no-print-directory eco-signoff || status=1; \
 	    $(MAKE) --no-print-directory hold-signoff || status=1; \
+	    wait; echo "release 1.3, the 1 GHz grade ($(GRADE_SIGNOFF_LOG)):"; cat $(GRADE_SIGNOFF_LOG); \
+	    test "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
+	    exit $$status
+
+# one layout's sign-off and the project's own checks on it
+release-signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
+	    for check in $(OWN_CHECKS); do \
+	        listed=; case $$check in port-window|view-timing) listed="$(HOLD_WINDOW_ARGS)";; esac; \
+	        $(MAKE) --no-print-directory $$check $$listed || status=1; \
+	    done; \
 	    exit $$status
 
 # sign-off's timing checks alone, between layouts
 signoff-timing: gds
-	signoff run signoff/rcs.toml -j $(NUM_CORES) --only slack,electrical,clocks --out $(TIMING_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only slack,electrical,clocks --out $(TIMING_DIR)
 
 # clock tree by sink group, and the threshold voltage mix, of the routed layout
 CLOCK_REPORT_DEF ?= $(FLOW_DIR)/final.def
@@ -267,6 +285,11 @@ port-window: $(FLOW_DIR)/final.odb
 vt-mix: $(FLOW_DIR)/final.odb
 	scripts/vt_mix $(FLOW_DIR)/final.def
 
+# the worst setup path of each path class at SS, on the routed layout with its extracted wires
+path-budget: $(FLOW_DIR)/final.odb
+	$(call layout_script,scripts/path_budget.tcl) > $(FLOW_DIR)/logs/path_budget.log 2>&1; status=$$?; \
+	    cat $(FLOW_DIR)/reports/path_budget.txt; grep -h "FAIL" $(FLOW_DIR)/logs/path_budget.log; exit $$status
+
 # the bad inputs that the clock report and the Vt mix must refuse
 report-cases: $(FLOW_DIR)/final.odb
 	tests/report_cases
@@ -277,9 +300,19 @@ SIGNOFF_SOURCE_DIR ?= $(BUILD)/signoff/source
 signoff-source:
 	signoff run signoff/rcs.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_SOURCE_DIR)
 
-# the test command: sign-off's source checks, the bench on the patched RTL, the flow through
-# placement with its checks, equivalence of the placed netlist, and sign-off's early checks on it
-test: signoff-source eco-bench ci-flow flow-check flow-check-cases equivalence early
+# The test command: sign-off's source checks, the bench on the patched RTL, the flow through
+# placement with its checks, equivalence of the placed netlist, and sign-off's early checks on
+# it; and beside these the 1 GHz grade through placement with the same checks, whose output is
+# kept in its own log and shown once both have ended.
+test: eco-source $(FLOW_DIR)/floorplan.odb
+	@mkdir -p $(BUILD)/signoff
+	{ $(GRADE_MAKE) ci-flow flow-check equivalence early > $(GRADE_TEST_LOG) 2>&1; echo $$? > $(GRADE_TEST_LOG).status; } & \
+	    $(MAKE) --no-print-directory release-test; status=$$?; \
+	    wait; echo "release 1.3, the 1 GHz grade ($(GRADE_TEST_LOG)):"; cat $(GRADE_TEST_LOG); \
+	    test "$$(cat $(GRADE_TEST_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
+	    exit $$status
+
+release-test: signoff-source eco-bench ci-flow flow-check flow-check-cases equivalence early
 
 # any layout script in the flow's environment, as in: make tcl SCRIPT=flow/extra.tcl
 tcl:
@@ -617,3 +650,32 @@ gds-abstract-check:
 # the bad views that the two checks must refuse
 view-cases:
 	tests/view_cases
+
+# ----------------------------------------------------------------------------------------------
+# Release 1.3, the 1 GHz grade: release 1.2's RTL, the frozen RTL with ERR_FIRST, built anew from
+# synthesis to GDS with a 1,000 ps core clock, in release 1.2's outline with its pins and
+# floorplan bands. Its settings beside release 1.0's stand in grade/1ghz/settings.mk, and every
+# target of release 1.0 runs for it as grade-TARGET, as in: make grade-place, make grade-signoff.
+
+GRADE_NAME = 1ghz
+GRADE_DIR ?= $(BUILD)/grade/$(GRADE_NAME)
+GRADE_SIGNOFF_LOG = $(BUILD)/signoff/$(GRADE_NAME).log
+GRADE_TEST_LOG = $(BUILD)/signoff/$(GRADE_NAME).test.log
+# the project's own checks on the grade; the bad-input cases of each check run on release 1.0
+GRADE_OWN_CHECKS = flow-check clock-report port-window vt-mix scan-shift scan-shift-routed reset-sim view-timing \
+                   abstract-check gds-abstract-check
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE_SETTINGS=grade/$(GRADE_NAME)/settings.mk \
+    FLOW_DIR=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth SIM_DIR=$(GRADE_DIR)/sim EQ_DIR=$(GRADE_DIR)/equivalence \
+    RTL_FILES="$(ECO_RTL_FILES)" FLOORPLAN_BANDS=$(FLOW_DIR)/reports/floorplan_bands.txt \
+    SIGNOFF_CONFIG=signoff/rcs_$(GRADE_NAME).toml SIGNOFF_DIR=$(BUILD)/signoff/$(GRADE_NAME) \
+    EARLY_DIR=$(BUILD)/signoff/$(GRADE_NAME).early TIMING_DIR=$(BUILD)/signoff/$(GRADE_NAME).timing \
+    OWN_CHECKS="$(GRADE_OWN_CHECKS)" HOLD_WINDOW_ARGS= \
+    GDS_PIN_METAL=1 GDS_UNBACKED_PINS= MODEL_SETUP_MARGIN=0 MODEL_SETUP_ARCS=1
+
+ifeq ($(FLOW_DIR),$(BUILD)/flow)
+grade-signoff: eco-source $(FLOW_DIR)/floorplan.odb
+	$(GRADE_MAKE) release-signoff
+
+grade-%: eco-source $(FLOW_DIR)/floorplan.odb
+	$(GRADE_MAKE) $*
+endif

@@ -1,0 +1,13 @@
+# rcs release 1.3, the 1 GHz grade: the settings that differ from release 1.0's (flow/settings.mk)
+
+# constraints at a 1,000 ps core clock
+export SDC_FILE = grade/1ghz/rcs_func.sdc
+export SHIFT_SDC_FILE = grade/1ghz/rcs_shift.sdc
+
+# The grade keeps release 1.0's floorplan bands, so that its macros and pins stand where they
+# stand in releases 1.0 to 1.2; make passes release 1.0's band report as FLOORPLAN_BANDS.
+export FLOORPLAN_BANDS
+
+# The grade runs beside the releases' chain in make signoff and make test, on seven threads of
+# its own, always seven so that its runs repeat.
+export NUM_CORES = 7

@@ -1,0 +1,24 @@
+# rcs release 1.3: the 1 GHz grade of release 1.2, a new layout in release 1.2's outline and pins
+include = ["signoff/rcs_1ghz.limits.toml", "signoff/rcs.common.toml"]
+design = "grade/1ghz/design.json"
+
+[files]
+synth = "build/grade/1ghz/synth/rcs.v"
+def = "build/grade/1ghz/flow/final.def"
+gds = "build/grade/1ghz/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["grade/1ghz/rcs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["grade/1ghz/rcs_shift.sdc"]
+
+# the routed layout of release 1.2, as make builds it
+[frozen]
+start = "build/eco/port_hold/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """The grade drops into release 1.2's place in the slice: its ports, pin shapes, pin order
+and outline are release 1.2's. Placement and clock tree are its own, from a new synthesis at
+1,000 ps."""
