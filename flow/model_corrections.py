@@ -22,8 +22,10 @@ KEPT = {"setup_rising", "hold_rising", "setup_falling", "hold_falling", "min_pul
         "minimum_period", "recovery_rising", "removal_rising"}
 NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
 
-# Entries at zero clock slew must match the timing without the arcs within this, in ps, or the
-# writer's fault is not the one timed.
+# Entries at zero clock slew must lie between the timing without the arcs and with them, within
+# this, in ps, or the writer's fault is not the one timed. An entry above the timing without the
+# arcs, where the writer counted part of their delay, still gets the whole difference, which reads
+# that much harsher than the block.
 WRITER_TOLERANCE = 0.5
 
 
@@ -108,7 +110,7 @@ def interpolate(points, slew, column):
     return points[-1][column]
 
 
-def add_arc_delays(lines, pin, timed, shapes, largest):
+def add_arc_delays(lines, pin, timed, shapes, largest, harsher):
     points = shape = None
     entry = 0
 
@@ -122,10 +124,15 @@ def add_arc_delays(lines, pin, timed, shapes, largest):
         slews = dict(zip(shape["variables"], (shape["indices"][0][row], shape["indices"][1][column])))
         data_slew = slews["constrained_pin_transition"]
         without_arcs = interpolate(points, data_slew, 2)
-        if slews["related_pin_transition"] == 0 and abs(value - without_arcs) > WRITER_TOLERANCE:
-            sys.exit(f"model corrections: setup of {pin} at a data slew of {data_slew} ps is {value} ps in the "
-                     f"model and {without_arcs:.2f} ps in the block without the arcs, so the arcs do not explain it")
-        delay = interpolate(points, data_slew, 1) - without_arcs
+        with_arcs = interpolate(points, data_slew, 1)
+        if slews["related_pin_transition"] == 0:
+            if not without_arcs - WRITER_TOLERANCE <= value <= with_arcs + WRITER_TOLERANCE:
+                sys.exit(f"model corrections: setup of {pin} at a data slew of {data_slew} ps is {value} ps in the "
+                         f"model, {without_arcs:.2f} ps in the block without the arcs and {with_arcs:.2f} ps with "
+                         f"them, so the arcs do not explain it")
+            if value > without_arcs + WRITER_TOLERANCE:
+                harsher.append((value - without_arcs, pin))
+        delay = with_arcs - without_arcs
         largest[0] = max(largest[0], delay)
         return f"{value + delay:.2f}"
 
@@ -197,6 +204,7 @@ def main():
 
     counts = {"early": 0, "late": 0, "setup": 0, "arcs": 0}
     largest = [0.0]
+    harsher = []
     applied = set()
     pin = None
     out = []
@@ -223,7 +231,7 @@ def main():
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', text)
             key = (pin, related.group(1) if related else None)
             if key in timed:
-                group = add_arc_delays(group, pin, timed[key], shapes, largest)
+                group = add_arc_delays(group, pin, timed[key], shapes, largest, harsher)
                 applied.add(key)
                 counts["arcs"] += 1
             group = shift_tables(group, args.setup_margin)
@@ -248,6 +256,10 @@ def main():
     print(f"model corrections: {args.model}: {counts['early']} early arcs by {early}, {counts['late']} late arcs by "
           f"{late}, {counts['setup']} setup checks by {args.setup_margin} ps"
           + (f", {counts['arcs']} by the left-out arcs, up to {largest[0]:.2f} ps" if args.setup_arcs else ""))
+    if harsher:
+        excess, pin = max(harsher)
+        print(f"model corrections: {args.model}: {len(harsher)} entries at zero clock slew held part of the arcs' "
+              f"delay already, and read up to {excess:.2f} ps harsher than the block ({pin})")
 
 
 if __name__ == "__main__":
