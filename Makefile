@@ -326,7 +326,7 @@ clean-flow:
 # Netlist simulations: scan shift through every chain, and reset from an unknown state
 
 .PHONY: scan-shift scan-shift-routed scan-shift-netlist scan-shift-cases reset-sim reset-sim-rtl reset-sim-synth \
-        reset-sim-placed reset-sim-cases
+        reset-sim-placed reset-sim-routed reset-sim-cases
 
 SIM_DIR ?= $(BUILD)/sim
 SCAN_NETLIST ?= $(FLOW_DIR)/detail_place.v
@@ -385,6 +385,12 @@ reset-sim-placed: $(FLOW_DIR)/detail_place.odb
 	@mkdir -p $(RESET_DIR)/placed
 	$(call cell_models,$(FLOW_DIR)/detail_place.v,$(RESET_DIR)/placed/cells.v)
 	$(call reset_sim,$(RESET_DIR)/placed,$(RESET_DIR)/placed/cells.v $(MACRO_MODEL) $(FLOW_DIR)/detail_place.v)
+
+# the routed netlist, with its clock tree, hold buffers and repairs
+reset-sim-routed: $(FLOW_DIR)/final.odb
+	@mkdir -p $(RESET_DIR)/routed
+	$(call cell_models,$(FLOW_DIR)/final.v,$(RESET_DIR)/routed/cells.v)
+	$(call reset_sim,$(RESET_DIR)/routed,$(RESET_DIR)/routed/cells.v $(MACRO_MODEL) $(FLOW_DIR)/final.v)
 
 reset-sim-cases:
 	tests/simulation_cases reset_sim
@@ -662,8 +668,8 @@ GRADE_DIR ?= $(BUILD)/grade/$(GRADE_NAME)
 GRADE_SIGNOFF_LOG = $(BUILD)/signoff/$(GRADE_NAME).log
 GRADE_TEST_LOG = $(BUILD)/signoff/$(GRADE_NAME).test.log
 # the project's own checks on the grade; the bad-input cases of each check run on release 1.0
-GRADE_OWN_CHECKS = flow-check clock-report port-window vt-mix scan-shift scan-shift-routed reset-sim view-timing \
-                   abstract-check gds-abstract-check
+GRADE_OWN_CHECKS = flow-check clock-report port-window vt-mix scan-shift scan-shift-routed reset-sim reset-sim-routed \
+                   view-timing abstract-check gds-abstract-check path-budget
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE_SETTINGS=grade/$(GRADE_NAME)/settings.mk \
     FLOW_DIR=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth SIM_DIR=$(GRADE_DIR)/sim EQ_DIR=$(GRADE_DIR)/equivalence \
     RTL_FILES="$(ECO_RTL_FILES)" FLOORPLAN_BANDS=$(FLOW_DIR)/reports/floorplan_bands.txt \
