@@ -17,6 +17,15 @@ foreach port [get_ports -filter "direction == output"] {
         -location [list [microns [$box xMin]] [microns [$box yMax]]] -buffer_name port_buffer -net_name port_buffer
 }
 
+# With KEEP_PORT_DRIVERS, each output's port buffer stays its driver: no later repair buffers
+# the net from the buffer to the pin, and hold repair puts its delay cells in front of it.
+if {[info exists ::env(KEEP_PORT_DRIVERS)] && $::env(KEEP_PORT_DRIVERS) eq "1"} {
+    foreach port [get_ports -filter "direction == output"] {
+        [[$block findBTerm [get_name $port]] getNet] setDoNotTouch 1
+    }
+    puts "output nets kept: [llength [get_ports -filter "direction == output"]]"
+}
+
 # Put the root buffer at mid height in the center strip, from where the tree reaches both macro
 # sides and both ends of the core alike. The clk port lies under the strip at the south edge.
 set child_east 0.0

@@ -8,6 +8,10 @@ export SHIFT_SDC_FILE = grade/1ghz/rcs_shift.sdc
 # stand in releases 1.0 to 1.2; make passes release 1.0's band report as FLOORPLAN_BANDS.
 export FLOORPLAN_BANDS
 
+# Each output's port buffer stays its driver: hold repair, which holds the outputs to their
+# budgets in the grade's own flow, puts its delay cells in front of the buffer.
+export KEEP_PORT_DRIVERS = 1
+
 # The grade runs beside the releases' chain in make signoff and make test, on seven threads of
 # its own, always seven so that its runs repeat.
 export NUM_CORES = 7
