@@ -17,13 +17,27 @@ foreach port [get_ports -filter "direction == output"] {
         -location [list [microns [$box xMin]] [microns [$box yMax]]] -buffer_name port_buffer -net_name port_buffer
 }
 
-# With KEEP_PORT_DRIVERS, each output's port buffer stays its driver: no later repair buffers
-# the net from the buffer to the pin, and hold repair puts its delay cells in front of it.
+# With KEEP_PORT_DRIVERS, each port keeps its buffer: no later repair buffers the net between
+# pin and buffer or turns an input's buffer into a delay cell, and hold repair puts its delay
+# cells behind an input's buffer and in front of an output's.
 if {[info exists ::env(KEEP_PORT_DRIVERS)] && $::env(KEEP_PORT_DRIVERS) eq "1"} {
+    set clock_ports [lmap clock [all_clocks] { get_name [get_property $clock sources] }]
+    set kept_buffers 0
     foreach port [get_ports -filter "direction == output"] {
         [[$block findBTerm [get_name $port]] getNet] setDoNotTouch 1
     }
-    puts "output nets kept: [llength [get_ports -filter "direction == output"]]"
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_name $port] in $clock_ports} continue
+        set net [[$block findBTerm [get_name $port]] getNet]
+        $net setDoNotTouch 1
+        foreach term [$net getITerms] {
+            if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+                [$term getInst] setDoNotTouch 1
+                incr kept_buffers
+            }
+        }
+    }
+    puts "port nets kept: [llength [get_ports]] less [llength $clock_ports] clocks, $kept_buffers input buffers"
 }
 
 # Put the root buffer at mid height in the center strip, from where the tree reaches both macro
