@@ -22,10 +22,10 @@ KEPT = {"setup_rising", "hold_rising", "setup_falling", "hold_falling", "min_pul
         "minimum_period", "recovery_rising", "removal_rising"}
 NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
 
-# Entries at zero clock slew must lie between the timing without the arcs and with them, within
-# this, in ps, or the writer's fault is not the one timed. An entry above the timing without the
-# arcs, where the writer counted part of their delay, still gets the whole difference, which reads
-# that much harsher than the block.
+# Entries at zero clock slew must not lie below the timing without the arcs by more than this, in
+# ps, or the model is kinder than the block for another cause than the one timed. An entry above
+# it, where the writer counted part of the arcs' delay or timed the check harsher, still gets the
+# whole difference and reads that much harsher than the block.
 WRITER_TOLERANCE = 0.5
 
 
@@ -126,10 +126,10 @@ def add_arc_delays(lines, pin, timed, shapes, largest, harsher):
         without_arcs = interpolate(points, data_slew, 2)
         with_arcs = interpolate(points, data_slew, 1)
         if slews["related_pin_transition"] == 0:
-            if not without_arcs - WRITER_TOLERANCE <= value <= with_arcs + WRITER_TOLERANCE:
+            if value < without_arcs - WRITER_TOLERANCE:
                 sys.exit(f"model corrections: setup of {pin} at a data slew of {data_slew} ps is {value} ps in the "
-                         f"model, {without_arcs:.2f} ps in the block without the arcs and {with_arcs:.2f} ps with "
-                         f"them, so the arcs do not explain it")
+                         f"model and {without_arcs:.2f} ps in the block without the arcs, so the arcs do not "
+                         f"explain it")
             if value > without_arcs + WRITER_TOLERANCE:
                 harsher.append((value - without_arcs, pin))
         delay = with_arcs - without_arcs
@@ -258,8 +258,8 @@ def main():
           + (f", {counts['arcs']} by the left-out arcs, up to {largest[0]:.2f} ps" if args.setup_arcs else ""))
     if harsher:
         excess, pin = max(harsher)
-        print(f"model corrections: {args.model}: {len(harsher)} entries at zero clock slew held part of the arcs' "
-              f"delay already, and read up to {excess:.2f} ps harsher than the block ({pin})")
+        print(f"model corrections: {args.model}: {len(harsher)} entries at zero clock slew lay above the block's "
+              f"timing without the arcs, and read up to {excess:.2f} ps harsher than the block ({pin})")
 
 
 if __name__ == "__main__":
