@@ -194,6 +194,7 @@ VIEW_TIMING_RUNS ?= func:slow:$(NEIGHBOUR_ARRIVAL_SLOW) func:fast:$(NEIGHBOUR_AR
                     shift:slow:$(NEIGHBOUR_ARRIVAL_SLOW) shift:fast:$(NEIGHBOUR_ARRIVAL_FAST)
 VIEW_TIMING_TOLERANCE = 3
 VIEW_TIMING_WINDOW_CHECK ?= enforced
+VIEW_TIMING_KNOWN ?=
 timer_script = sta -no_splash -exit $(1)
 view-timing:
 	@mkdir -p $(VIEW_TIMING_DIR); status=0; \
@@ -208,7 +209,7 @@ view-timing:
 	    for pid in $$pids; do wait $$pid || { status=1; ran=0; }; done; \
 	    grep -h "^view timing: \(SPEF\|parasitics\)\|^FAIL\|^failed" $$base.model.log $$base.flat.log; \
 	    [ $$ran = 1 ] && { scripts/view_timing_compare --model $$base.model.tsv --flat $$base.flat.tsv \
-	        --window-check $(VIEW_TIMING_WINDOW_CHECK) \
+	        --window-check $(VIEW_TIMING_WINDOW_CHECK) $(if $(VIEW_TIMING_KNOWN),--known $(VIEW_TIMING_KNOWN)) \
 	        --tolerance $(VIEW_TIMING_TOLERANCE) --out $$base.txt \
 	        --title "rcs timing model against the flat block, $$mode mode, $$corner corner, neighbours at $$arrival ps" \
 	        || status=1; }; echo; \

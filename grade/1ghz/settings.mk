@@ -12,6 +12,9 @@ export FLOORPLAN_BANDS
 # budgets in the grade's own flow, puts its delay cells in front of the buffer.
 export KEEP_PORT_DRIVERS = 1
 
+# The slice harness's listed misses of the grade's timing models against the flat block
+VIEW_TIMING_KNOWN = grade/1ghz/view_timing_known.txt
+
 # The grade runs beside the releases' chain in make signoff and make test, on seven threads of
 # its own, always seven so that its runs repeat.
 export NUM_CORES = 7
