@@ -218,10 +218,10 @@ view-timing:
 # every stage from the RTL to the GDS, the hand-off views and the picture of the routed layout
 all: gds views routed-picture
 
-# The whole sign-off, then the project's own checks, for release 1.0 and then for the ECOs that
-# make releases 1.1 and 1.2, and beside that chain for the 1 GHz grade, release 1.3. Every
-# check runs, and the target fails if any of them failed. The grade's output is kept in its
-# own log and shown once both have ended.
+# The whole sign-off, then the project's own checks, for release 1.0 and the ECOs that make
+# releases 1.1 and 1.2, and beside that chain for the 1 GHz grade, release 1.3. Every check
+# runs, and the target fails if any of them failed. The grade's output is kept in its own log
+# and shown once all have ended.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-routed \
@@ -232,19 +232,36 @@ OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report
 LISTED_HOLD_MISS = PORT_WINDOW_CHECK=listed VIEW_TIMING_WINDOW_CHECK=listed
 HOLD_WINDOW_ARGS ?= $(LISTED_HOLD_MISS)
 
+# The layouts of releases 1.0 to 1.2 are built one after the other, since each ECO starts from
+# the layout before it; their three sign-offs then run side by side, each on SIGNOFF_JOBS, and
+# each part's output is kept in its own log and shown in order.
+SIGNOFF_JOBS ?= $(NUM_CORES)
+CHAIN_SIGNOFF_JOBS = 4
+CHAIN_PARTS = release-signoff eco-signoff hold-signoff
 signoff: eco-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
 	{ $(GRADE_MAKE) release-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
-	    $(MAKE) --no-print-directory release-signoff; status=$$?; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; \
-	    $(MAKE) --no-print-directory hold-signoff || status=1; \
-	    wait; echo "release 1.3, the 1 GHz grade ($(GRADE_SIGNOFF_LOG)):"; cat $(GRADE_SIGNOFF_LOG); \
+	    $(MAKE) --no-print-directory all eco-all hold-all; status=$$?; \
+	    if [ $$status = 0 ]; then \
+	        for part in $(CHAIN_PARTS); do \
+	            { $(MAKE) --no-print-directory $$part SIGNOFF_JOBS=$(CHAIN_SIGNOFF_JOBS) > $(BUILD)/signoff/$$part.log 2>&1; \
+	              echo $$? > $(BUILD)/signoff/$$part.log.status; } & \
+	        done; \
+	    fi; \
+	    wait; \
+	    if [ $$status = 0 ]; then \
+	        for part in $(CHAIN_PARTS); do \
+	            echo "$$part ($(BUILD)/signoff/$$part.log):"; cat $(BUILD)/signoff/$$part.log; \
+	            test "$$(cat $(BUILD)/signoff/$$part.log.status)" = 0 || { echo "failed: $$part"; status=1; }; \
+	        done; \
+	    fi; \
+	    echo "release 1.3, the 1 GHz grade ($(GRADE_SIGNOFF_LOG)):"; cat $(GRADE_SIGNOFF_LOG); \
 	    test "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
 	    exit $$status
 
 # one layout's sign-off and the project's own checks on it
 release-signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_DIR); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR); status=$$?; \
 	    for check in $(OWN_CHECKS); do \
 	        listed=; case $$check in port-window|view-timing) listed="$(HOLD_WINDOW_ARGS)";; esac; \
 	        $(MAKE) --no-print-directory $$check $$listed || status=1; \
@@ -494,7 +511,7 @@ ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ECO_NAME)
 ECO_OWN_CHECKS ?= eco-clock-report eco-port-window eco-vt-mix eco-scan-shift eco-reset-sim eco-view-timing \
                   eco-abstract-check eco-gds-abstract-check
 eco-signoff: eco-all
-	signoff run signoff/rcs_$(ECO_NAME).toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_DIR); status=$$?; \
+	signoff run signoff/rcs_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR); status=$$?; \
 	    for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	    exit $$status
 
@@ -589,7 +606,7 @@ HOLD_SIGNOFF_DIR ?= $(BUILD)/signoff/$(HOLD_NAME)
 HOLD_OWN_CHECKS ?= hold-clock-report hold-port-window hold-vt-mix hold-scan-shift hold-reset-sim hold-view-timing \
                    hold-abstract-check hold-gds-abstract-check
 hold-signoff: hold-all
-	signoff run signoff/rcs_$(HOLD_NAME).toml -j $(NUM_CORES) --out $(HOLD_SIGNOFF_DIR); status=$$?; \
+	signoff run signoff/rcs_$(HOLD_NAME).toml -j $(SIGNOFF_JOBS) --out $(HOLD_SIGNOFF_DIR); status=$$?; \
 	    for check in $(HOLD_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	    exit $$status
 
