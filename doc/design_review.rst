@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again by a second reading of the plan and the
 requirements. Rows S6 and S7 come from a reading of the signed-off block before
 hand-off, and row S18 from the slice harness that read release 1.1.1's views
-back (run 12). Rows S8 to S17 come from the review of the plan of ERR_FIRST (release
+back (run 12), and rows S19 and S20 from the derivation of the 1 GHz grade's
+budgets and views (run 15). Rows S8 to S17 come from the review of the plan of ERR_FIRST (release
 1.1) by a reviewer who had only the specification and that plan. Each row gives
 a failing case that was shown, its severity, the fix taken into the
 specification, and the bench run or layout run that covers it. Bench runs are
@@ -165,6 +166,16 @@ named by their ``+test`` value, and the ECO's runs apply to the patched RTL.
      - serious
      - Release 1.2 gives the outputs hold budgets of 66 ps on ``clk`` and 65 ps on ``pclk`` (the plan, Port hold), met by delay cells in front of the output port buffers, and the port window counts the neighbour's Liberty hold and setup times.
      - Slice harness of ``make view-timing`` on release 1.2's views, both modes at SS and FF, model and flat (run 14); sign-off's output hold at SS and FF in both modes (run 14)
+   * - S19
+     - The 1 GHz grade taking release 1.2's output hold budget of 66 ps on ``clk``: on its first layout the new tree's mean register arrival at SS is 300.7 ps, 9 ps earlier than release 1.2's, so a neighbour at the 350 ps cap with DFFHQNx1's 23.0 ps of hold needs 72.3 ps, and a budget of 66 ps would have held the outputs to 6.4 ps less than that neighbour needs while sign-off passed.
+     - serious
+     - The grade derives its own budgets from its own mean arrivals (the plan, The 1 GHz grade): 73 ps on ``clk`` and 65 ps on ``pclk``, repaired by the flow from the clock tree on.
+     - Sign-off's output hold at SS and FF in both modes, the port window and the slice harness of ``make grade-view-timing`` on the grade's views (run 15)
+   * - S20
+     - The grade's shift model at FF gives ``cmp_valid[5]`` a rising setup 0.64 ps above the block's timing without the left-out full adder arcs, so the correction of release 1.2 stopped the views (its entries had to match within 0.5 ps).
+     - minor
+     - The correction takes an entry between the timing without the arcs and with them, adds the whole difference and reports the entries that so read harsher; a model kinder than the block without the arcs still stops the views.
+     - ``make grade-views`` and the slice harness (run 15)
 
 The review also worked these cases through and found them sound: errors of
 several numbers at one edge, errors of one number in several banks or groups,

@@ -117,6 +117,186 @@ For the slice top it changes the following:
 Each window's lower end is set by input hold and its upper end by output hold.
 The model gives the same windows within 2.5 ps.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1 GHz grade of release 1.2: the same function, ports, pin
+shapes and places, pin order and outline, with ``clk`` at 1,000 ps. It takes
+release 1.2's place in the slice. Its layout is new from synthesis on, so its
+cells, clock tree, macro clock leaves and grid connections differ from release
+1.2's; the macros stand where they stand in every release. ``make grade-views``
+writes its views into ``build/grade/1ghz/flow/views/``, the same files as
+below. For the slice top it changes the following:
+
+- ``clk`` runs at 1,000 ps at SS. ``pclk``, APB and scan are unchanged.
+- The core ports keep their share of the period, so their outside budgets
+  shrink: ``cmp_`` 500 ps (was 555), ``rep_`` 400 ps (445) and ``rel_`` 450 ps
+  (500), in and out. APB and scan keep 4 ns. Keep these budgets at the top.
+- Output hold budgets are 73 ps on ``clk`` and 65 ps on ``pclk`` past the mean
+  register arrival (the plan, The 1 GHz grade), in place of release 1.2's 66
+  and 65 ps, since the grade's tree arrives earlier on average.
+- Crossings and the asynchronous inputs are bounded by 1,000 ps.
+- Each macro is taken at 3.34 mW for the IR drop, the specification's 3 mW at
+  900 MHz scaled to 1 GHz.
+
+Its clock tree is its own. The mean register arrival of ``clk`` at SS is
+301.9 ps by sign-off (301.1 ps over the flops in the port window), 7.8 ps
+earlier than release 1.2's, its latest sink 333.7 ps and its skew 23.1 ps; at
+FF the mean is 174.7 ps (sign-off, port window and clock report, run 15).
+``pclk``'s mean is 309.1 ps at SS, as in release 1.2.
+
+.. list-table:: Port budgets of release 1.3
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Outside delay
+     - Output hold budget
+   * - ``cmp_*`` in and out
+     - 500 ps
+     - 73 ps
+   * - ``rep_*`` in and out
+     - 400 ps
+     - 73 ps
+   * - ``rel_valid``, ``rel_data``, ``rel_ready``
+     - 450 ps
+     - 73 ps
+   * - ``apb_*`` on ``pclk``
+     - 4 ns
+     - 65 ps
+   * - ``scan_*`` in shift, at 10 ns
+     - 4 ns
+     - 73 ps on ``clk``, 65 ps on ``pclk`` (chain 23)
+
+.. list-table:: Window of neighbour arrivals each group of release 1.3 tolerates in the harness, flat block, in ps (run 15)
+   :header-rows: 1
+   :widths: 22 10 24 24 20
+
+   * - Ports
+     - Clock
+     - SS, at 350
+     - FF, at 205
+     - Output hold at FF
+   * - ``cmp_``
+     - ``clk``
+     - 143.2 to 449.7
+     - 102.7 to 250.0
+     - 45.0
+   * - ``rep_``
+     - ``clk``
+     - 125.6 to 452.6
+     - 93.7 to 248.3
+     - 43.3
+   * - ``rel_``
+     - ``clk``
+     - 139.0 to 457.0
+     - 101.7 to 255.7
+     - 50.7
+   * - ``apb_``
+     - ``pclk``
+     - 160.9 to 489.4
+     - 109.0 to 267.5
+     - 62.5
+   * - ``scan_`` in shift
+     - ``clk``
+     - 138.4 to 471.1
+     - 99.5 to 255.6
+     - 50.6
+   * - ``scan_`` in shift
+     - ``pclk``
+     - 151.0 to 521.2
+     - 104.0 to 279.2
+     - 74.2
+
+Each window's lower end is set by input hold and its upper end by output hold.
+The model gives the same windows within 3 ps, but for the setup of
+``scan_in[19]`` in shift mode, which the model reads 8.4 ps kinder than the
+flat block at SS and 4.0 ps at FF; it has 9.6 ns of slack, and the cause is
+not found (README, Known limits). ``make grade-port-window``, which takes the
+neighbour's setup and hold times from its Liberty at the block's own slews,
+gives these windows at FF: ``cmp_`` 145.0 to 250.0 ps, ``rep_`` 135.7 to
+249.7 ps, ``rel_`` 143.8 to 256.1 ps and ``apb_`` 152.4 to 269.5 ps.
+
+The workload's power at 1 GHz is 194.6 mW by sign-off, against release 1.2's
+175.5 mW at 900 MHz (runs 15 and 14, typical corner):
+
+.. list-table:: Power on the workload, typical corner, in mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.2, 900 MHz
+     - Release 1.3, 1 GHz
+     - Ratio
+   * - Macros, Liberty on the workload and the specification's share
+     - 159.6 (4.98 + 3.00 each)
+     - 177.2 (5.52 + 3.34 each)
+     - 1.11
+   * - Cells, internal, switching and leakage
+     - 15.9
+     - 17.4
+     - 1.09
+   * - of which leakage
+     - 2.64
+     - 2.64
+     - 1.00
+   * - of which the clock network
+     - 3.90
+     - 4.30
+     - 1.10
+   * - Total
+     - 175.5
+     - 194.6
+     - 1.11
+
+Dynamic power scales with the clock, and leakage stays, since the grade's
+cells are as many and as LVT as release 1.2's (0.75% SLVT). The static IR drop
+is 1.91% on VDD with 3.34 mW a macro, against 1.72% for release 1.2 and the
+specification's 2.5%.
+
+Neighbour clock transition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, each output's hold budget counts the neighbour register's
+own hold time as the worst entry of DFFHQNx1's table for data transitions up to
+80 ps and clock transitions up to 40 ps: 23.0 ps at SS and 14.3 ps at FF. The
+budgets, and the windows in this note, therefore rest on a neighbour whose
+leaf buffers switch its port registers' clock within 40 ps. A slower leaf needs
+more hold time at the neighbour, which comes out of the output hold slack:
+
+.. list-table:: Neighbour register hold time by its clock transition, DFFHQNx1, data up to 80 ps, in ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock transition at the neighbour's leaf
+     - Hold at SS
+     - Lost at SS
+     - Hold at FF
+     - Lost at FF
+   * - up to 40 ps (the budgets)
+     - 23.0
+     - 0
+     - 14.3
+     - 0
+   * - 80 ps
+     - 27.0
+     - 3.9
+     - 15.7
+     - 1.4
+   * - 160 ps
+     - 33.5
+     - 10.5
+     - 18.0
+     - 3.7
+
+The worst output hold slack with a neighbour at the cap in the slice harness is
+26.1 ps at FF (APB) and 75.8 ps at SS (APB) in release 1.2 (run 14), and
+43.3 ps at FF (``rep_``) and 99.7 ps at SS (``cmp_``) in release 1.3 (run 15).
+A leaf of 160 ps at the neighbour therefore still holds every output of both
+releases, with 22 ps to spare in release 1.2 and 39 ps in release 1.3 at FF.
+Releases 1.0 to 1.1.1 miss output hold at such a neighbour already at 40 ps
+(section Reading the views back).
+
 Views
 -----
 
@@ -534,3 +714,10 @@ time the block flat in a slice harness, but not in the real slice top, whose
 wires and neighbours are not known here. The SRAM macros have no layout, so the GDS holds them as empty
 cells and neither DRC nor LVS looks inside them. The drop is static, and the
 power comes from a simulation without cell delays, which leaves out glitches.
+
+For release 1.3 the same checks ran on the grade's layout (run 15), with the
+reset simulation of the routed netlist as well. Its DRC rests on sign-off's
+default draw of 52 windows. Thirteen compare points of the RTL-to-netlist
+check rest on random cycles, as in the earlier releases. One model check of
+the slice harness, the setup of ``scan_in[19]`` in shift mode, is listed
+rather than met (section Release 1.3).

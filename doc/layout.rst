@@ -72,16 +72,24 @@ constraints and the settings it uses. Each stage saves its database under
    * - ``make signoff-timing``
      - Sign-off's slack, electrical and clock checks on the routed layout
        (``build/signoff/timing``)
+   * - ``make path-budget``
+     - The worst setup path of each path class at SS on the routed layout
+       (``reports/path_budget.txt``)
    * - ``make signoff``
      - The whole flow, the whole sign-off (``build/signoff/full``), then the
-       project's own checks; it fails if any of them fails
+       project's own checks, for every release (section The 1 GHz grade:
+       release 1.3); it fails if any of them fails
 
 The settings are in ``flow/settings.mk``, grouped by stage. Logs go to
 ``build/flow/logs/`` and reports to ``build/flow/reports/``. To run a script of
 your own in the flow's environment, use ``make tcl SCRIPT=FILE``. The layout
-steps run on 8 threads (``NUM_CORES``), and so does sign-off. A whole sign-off
-run takes about 20 minutes and much of the machine's memory, so run only one at
-a time, and ``make signoff-timing`` between layouts.
+steps run on 8 threads (``NUM_CORES``), and so does a sign-off run of its own.
+A whole sign-off run takes 40 to 60 minutes, and uses about five cores on the
+average, so ``make signoff`` builds the layouts of releases 1.0 to 1.2 one
+after the other and then runs their three sign-offs side by side on four jobs
+each (``SIGNOFF_JOBS``), beside the 1 GHz grade's on seven. Between layouts,
+``make signoff-timing`` is quicker. Never run ``make -n signoff``: make runs
+every recipe line that calls make, and those lines start the sign-off runs.
 
 Stages
 ------
@@ -672,6 +680,34 @@ clock pin, and the tree and its sinks are untouched. The GDS of release 1.2 is
 written with ``GDS_PIN_METAL=1``, which draws every pin's shape as metal, and
 its timing models with ``MODEL_SETUP_ARCS=1`` in place of the 12 ps input setup
 margin (section Fill and views).
+
+The 1 GHz grade: release 1.3
+----------------------------
+
+Release 1.3 is a new layout of release 1.2's RTL with ``clk`` at 1,000 ps
+(the plan, The 1 GHz grade). Every target of the table above runs for it as
+``make grade-TARGET``, as in ``make grade-place``, ``make grade-all`` or
+``make grade-signoff``, with its stages under ``build/grade/1ghz/flow/``. The
+call takes the patched RTL of release 1.1 (``build/eco/err_first/src/``),
+the grade's settings in ``grade/1ghz/settings.mk`` on top of
+``flow/settings.mk``, and its constraints, design description and sign-off
+configuration (``signoff/rcs_1ghz.toml``). Beside the constraints only two
+settings differ from release 1.0's:
+
+- ``FLOORPLAN_BANDS`` names release 1.0's band report, and the floorplan takes
+  each band's width from it in place of sharing the room by the grade's own
+  cell area. The grade's macros, halos, pins and pin order are then release
+  1.0's, and so release 1.2's, which sign-off's ``[frozen]`` table holds
+  against release 1.2's routed DEF.
+- ``NUM_CORES`` is 7, so that the grade runs beside the releases' chain on a
+  machine of 15 cores in ``make signoff`` and ``make test``. The grade always
+  runs on 7 threads, so that its runs repeat.
+
+The flow and its scripts are release 1.0's. Hold repair from the clock tree on
+holds the outputs to the grade's budgets of 73 ps on ``clk`` and 65 ps on
+``pclk``, with the rest of hold, so the grade needs no output hold ECO. Its GDS
+draws the pin shapes as metal and its timing models correct input setup by
+the left-out arcs, as in release 1.2 (section Fill and views).
 
 Checks
 ------

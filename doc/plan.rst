@@ -702,6 +702,153 @@ the workload run. The block is fed at its M9 straps from feed points at a bump
 pitch that a chip integrator would use. The chip's own grid above the block
 adds its drop to this one, so the 2.5% is this block's share.
 
+The 1 GHz grade
+---------------
+
+Release 1.3 runs ``clk`` at 1,000 ps with release 1.2's function, pins, pin
+order and outline, so that it takes release 1.2's place in the slice. It is a
+new layout from synthesis on, of release 1.2's RTL (the frozen RTL with
+ERR_FIRST), with no RTL change. The core ports keep their share of the period:
+completions 500 ps outside (50%), replication 400 ps (40%) and release 450 ps
+(45%); APB and scan keep 4 ns. Crossings and the asynchronous inputs are bounded
+by one core period, 1,000 ps.
+
+Period budget
+~~~~~~~~~~~~~
+
+At 900 MHz release 1.0 met setup at SS with 118 ps to spare, and the grade
+takes 111 ps from every core path. The table gives each path class's worst
+setup slack at SS on the routed layouts, by the layout tool's extraction
+(``make path-budget``, run 15): what the 1,111 ps clock left in release 1.0
+and what the 1,000 ps clock leaves in the grade. Each slack counts the 35 ps of
+setup uncertainty, the 5% derate on cells and wires and twice that on the
+macro.
+
+.. list-table:: Worst setup slack by path class at SS, in ps (run 15)
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - Path
+     - Logic
+     - Release 1.0, 1,111 ps
+     - Grade, 1,000 ps
+   * - Bank one-cycle forward
+     - The macro's 218 ps read, 239.8 ps with its 10% derate, then parity,
+       the forward multiplexer and the bank's counts, 18 to 20 stages
+     - 147.8
+     - 73.7
+   * - Token FIFO read
+     - The macro's read, token check and the lane room flag
+     - 160.3
+     - 95.3
+   * - Completion crossbar
+     - Lane valid to a child bank's room count, 19 to 22 stages; the room
+       counts back to the lanes
+     - 169.9
+     - 95.6
+   * - Chain crossbar
+     - Child done to a parent bank's room count
+     - 171.6
+     - 92.5
+   * - Conflict queues
+     - Inside one bank engine, the queue slots and their compare
+     - 177.4
+     - 133.7
+   * - ``cmp_`` inputs
+     - 555 and 500 ps outside; input buffer to the staging registers
+     - 118.0
+     - 76.6
+   * - ``rep_`` and ``rel_ready`` inputs
+     - 445 and 400 ps, 500 and 450 ps outside; a few buffers
+     - 293.2
+     - 229.7
+   * - Outputs
+     - 555 to 445 ps and 500 to 400 ps outside; the core reset gate and, in
+       the grade, the delay cells of output hold
+     - 182.3
+     - 80.7
+
+The forward binds at 1,000 ps and keeps 74 ps. From the macro's clock pin the
+read and its derate take 240 ps and the logic after it 624 ps: parity, the
+forward multiplexer and the free count's update, 18 stages. The tree clocks
+the macro 33 ps after the bank's own registers, since each macro hangs on a
+leaf buffer of its own, and the path pays that too. The crossbars and the
+conflict queues keep 90 ps or more. An input's path inside the block is the
+period less its outside delay, less uncertainty and setup: 465 ps less setup
+for ``cmp_``, into the staging registers through eight stages. Each output
+keeps its outside delay against the 73 ps hold budget below, so the delay cells
+that hold repair puts in front of an output's port buffer come out of that
+output's setup slack; the outputs keep 80 ps or more.
+
+SLVT cells
+~~~~~~~~~~
+
+Flops, clock gates, clock buffers and delay cells stay LVT. Setup repair may
+take SLVT logic cells on a path that fails, and only there, so SLVT goes where
+the table above is tight: the ``cmp_`` inputs, the crossbars' lane and room
+compares and the forward's zero detect. The grade closes with under 1% of its
+cells SLVT (the README, Release 1.3), against the specification's 28%, so that
+leakage stays near release 1.2's.
+
+Output hold budgets
+~~~~~~~~~~~~~~~~~~~
+
+The grade's output hold budgets follow the rule of section Port hold, from the
+grade's own mean register arrivals: the neighbour's arrival at the cap, less
+the mean, plus DFFHQNx1's hold time of 23.0 ps at SS and 14.3 ps at FF, and at
+least 50 ps. The grade's tree is a new one, whose mean arrival of ``clk`` at SS
+is 8 to 9 ps earlier than release 1.2's, so its ``clk`` budget is larger.
+
+.. list-table:: Output hold budget of the grade by clock and corner, in ps (run 15, final layout)
+   :header-rows: 1
+   :widths: 12 10 14 22 14 16 12
+
+   * - Clock
+     - Corner
+     - Neighbour
+     - Mean arrival, sign-off / port window
+     - Hold time
+     - Sum
+     - Budget
+   * - ``clk``
+     - SS
+     - 350
+     - 301.9 / 301.1
+     - 23.0
+     - 71.1 / 71.9
+     - 73
+   * - ``clk``
+     - FF
+     - 205
+     - 174.7 / 173.8
+     - 14.3
+     - 44.6 / 45.5
+     - 50
+   * - ``pclk``
+     - SS
+     - 350
+     - 309.1 / 310.0
+     - 23.0
+     - 63.9 / 63.0
+     - 65
+   * - ``pclk``
+     - FF
+     - 205
+     - 172.8 / 173.1
+     - 14.3
+     - 46.5 / 46.2
+     - 50
+
+The budgets were set on the grade's first layout, whose ``clk`` mean at SS was
+300.7 / 300.6 ps and gave 72.3 / 72.4 ps, hence 73 ps; the final layout's
+tree is the same, and its means, which the routing moves by about 1 ps, give
+less.
+
+Every output on ``clk`` has ``-min -73`` and every output on ``pclk``
+``-min -65``, in the grade's constraints in ``grade/1ghz/``. Unlike release 1.2,
+the grade's flow repairs output hold itself, with the rest of hold, from the
+clock tree on.
+
 RTL freeze
 ----------
 

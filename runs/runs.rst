@@ -211,3 +211,39 @@ typical-only Liberty and are estimates.
      - 0
      - 7,255
      - Run 14: release 1.2, every output held at the neighbours' registers
+   * - 15a, 1 GHz grade, output hold budgets of release 1.2
+     - routed, extracted by the layout tool
+     - +72.4
+     - 0
+     - +9.1
+     - 1 (global route)
+     - 0 (router)
+     - not recorded
+     - Run 15: release 1.3, the 1 GHz grade
+   * - 15b, grade, budgets of 73 and 65 ps, delay cells on the output nets
+     - routed, extracted by the layout tool; views 4 to 7 ps off in the harness
+     - +36.8
+     - 0
+     - +9.1
+     - 1 (global route)
+     - 0 (router)
+     - not recorded
+     - Run 15: release 1.3, the 1 GHz grade
+   * - 15c, grade, output buffers kept
+     - routed, views; one input buffer turned into a delay cell
+     - +38.9
+     - 0
+     - +9.1
+     - 1 (global route)
+     - 0 (router)
+     - not recorded
+     - Run 15: release 1.3, the 1 GHz grade
+   * - 15, release 1.3, port buffers kept
+     - whole sign-off with ``--record``, PASS
+     - +78.5
+     - 0
+     - +9.1
+     - 1 (global route)
+     - 0
+     - 7,314
+     - Run 15: release 1.3, the 1 GHz grade

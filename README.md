@@ -15,7 +15,8 @@ Release 1.0 is signed off: `make signoff` from a clean checkout of commit
 table gives each target against that run, and the release section below says
 what the release holds. Releases 1.1 and 1.2 are ECOs on its routed layout, and
 release 1.2, which holds every output at the neighbours' registers, is the one
-to integrate (section Release 1.2).
+to integrate at 900 MHz (section Release 1.2). Release 1.3 is its 1 GHz grade,
+a new layout in the same outline and pins (section Release 1.3).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -183,6 +184,50 @@ passed on the three layouts, with output hold met at SS and FF in both modes
 (+12.5 ps at FF, APB). `signoff run signoff/rcs_port_hold.toml --release` then
 passed on the same layout (run 14). Nothing is pending in signoff/pending.
 
+## Release 1.3
+
+Release 1.3 is the 1 GHz grade of release 1.2: the same function (the frozen
+RTL with ERR_FIRST), ports, pins, pin order and outline, with the core clock at
+1,000 ps, so that it drops into release 1.2's place in the slice. It is a new
+layout from synthesis to GDS, `make grade-all`, under `build/grade/1ghz/`, with
+release 1.0's floorplan bands, macro places and power grid (see the layout
+guide, The 1 GHz grade: release 1.3). Its sign-off configuration is
+`signoff/rcs_1ghz.toml`, with its constraints, settings and design description
+in `grade/1ghz/`, and a `[frozen]` table that holds release 1.2's ports, pins,
+pin order and outline. No RTL change was needed: the plan (The 1 GHz grade)
+gives the period budget of the worst paths, and the flow closes them with
+under 1% SLVT cells. Its flow holds every output at the neighbours' registers
+itself, with budgets of 73 ps on `clk` and 65 ps on `pclk` derived from its own
+clock tree.
+
+<img src="doc/images/rcs_1ghz_routed.png" width="300" alt="Routed layout of rcs, release 1.3">
+
+| Target | Limit | Release 1.3, 1 GHz (run 15) | Release 1.2, 900 MHz (run 14) |
+| --- | --- | --- | --- |
+| Setup at SS, `func`, with 5% OCV and 35 ps uncertainty | slack at least 0 | +78.5 ps at 1,000 ps | +116.5 ps at 1,111 ps |
+| Hold at FF and SS, inside the block | slack at least 0 | +9.1 ps | +4.5 ps |
+| Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -73 ps (`clk`), -65 ps (`pclk`); +121.1 ps at SS, +23.1 ps at FF | `-min` -66 ps, -65 ps; +93.4 ps, +12.5 ps |
+| Outputs at a real neighbour register at 350 ps (SS) and 205 ps (FF), slice harness | slack at least 0 | +43.3 ps worst (`rep_` at FF) | +26.1 ps worst (APB at FF) |
+| Core port budgets outside | 500, 400, 450 ps (`cmp_`, `rep_`, `rel_`) | met | 555, 445, 500 ps |
+| Clock insertion delay | at most 350 ps | 333.7 ps (`clk`), 332.1 ps (`pclk`) at SS | 345.0 ps, 331.2 ps |
+| Clock skew | at most 80 ps | 23.1 ps at SS | 21.5 ps |
+| Hold buffers | under 10% of cell area | 3.8% (279 um2) | 3.8% (276 um2) |
+| SLVT share of cells | at most 28% | 0.75% (377 of 50,172) | 1.1% (568 of 49,946) |
+| Static IR drop per rail | at most 2.5%, 3.34 mW a macro (3 mW at 900 MHz) | 1.91% VDD, 1.50% VSS (estimate) | 1.72% VDD (estimate) |
+| Signals on M7 and below | met | met | met |
+| Outline, pins and pin order of release 1.2 | unchanged | unchanged (sign-off `[frozen]`) | |
+| Scan chains | at most 500 flops | 24 chains, 370 at most | 24 chains, 409 at most |
+| Clock gating in every bank engine | 16 gates | 16 gates (RTL of release 1.2) | 16 gates |
+| Sustained completions per 1,000 cycles | at least 3,500 | 3,998 | 3,998 |
+| Completion to release, uncontended | at most 14 cycles | 11 | 11 |
+| Workload power, typical corner | | 194.6 mW (177.2 mW in the macros, estimate) | 175.5 mW (159.6 mW) |
+| Router and deck violations | none | 0 | 0 |
+
+Release 1.3 passes sign-off: `signoff run signoff/rcs_1ghz.toml --record` gave
+SIGNOFF PASS on the grade's layout (run 15), and every project script and view
+check passed on it, with one listed model miss of the slice harness (Known
+limits). Nothing is pending in signoff/pending.
+
 ## Known limits
 
 - Two mutants survive within the bars (run 08, 28 of 30 and 20 of 20 caught).
@@ -284,6 +329,26 @@ Release 1.2 adds these:
 - Four DRC draws on release 1.2's GDS, all clean, judged 131 of the die's 260
   windows. The 44 draws of run 13 were made on release 1.1's GDS.
 
+Release 1.3 adds these:
+
+- The setup of `scan_in[19]` in shift mode reads 8.4 ps kinder in the timing
+  model than in the flat block at SS, and 4.0 ps at FF, over the slice
+  harness's tolerance of 3 ps. Its path is an input buffer and two delay cells
+  to a scan input, with 9.6 ns of slack; the cause was not found, and
+  `grade/1ghz/view_timing_known.txt` lists it. Every other port of both modes
+  is within 3 ps.
+- The models' input setup corrections read up to 5.2 ps harsher than the flat
+  block (shift mode at SS, `cmp_valid`), where the model writer counted part of
+  the left-out full adder arcs' delay already.
+- The output hold budgets rest on neighbour clock transitions up to 40 ps at
+  the leaf, as in release 1.2; the integration notes give the margin lost at
+  80 and 160 ps.
+- DRC of the grade's GDS rests on sign-off's default draw of 52 of the die's
+  260 windows.
+- Macro timing, power and IR drop rest on the abstract, typical-only SRAM
+  model, as in every release; the macros' 3.34 mW at 1 GHz is the
+  specification's 3 mW scaled with the clock.
+
 ## Building
 
 You need the installed `signoff` command, which is the project's sign-off, and
@@ -296,7 +361,8 @@ The test command is `make test`. It runs sign-off's lock, design, bench,
 coverage and mutant checks, the bench on the patched RTL of release 1.1, the
 flow through placement with the floorplan and scan check,
 equivalence of the placed netlist with the RTL, and sign-off's early checks on
-the placed layout.
+the placed layout; and beside these the 1 GHz grade through placement with its
+floorplan and scan check, equivalence and early checks.
 
 | Command | Result |
 | --- | --- |
@@ -306,7 +372,7 @@ the placed layout.
 | `make views` | LEF, Liberty of both modes and SPEF at SS and FF, netlist, DEF, GDS and SDC under `build/flow/views/` |
 | `make view-timing` | The timing models against the flat block with its SPEF in a slice harness, both modes at SS and FF |
 | `make abstract-check`, `make gds-abstract-check`, `make view-cases` | The abstract and the GDS read back, and the bad views that the view checks must refuse |
-| `make signoff` | `make all`, the whole sign-off run and the project's own scripts, for release 1.0 and then for the ECOs of releases 1.1 and 1.2 |
+| `make signoff` | Every layout, the whole sign-off run and the project's own scripts, for release 1.0, the ECOs of releases 1.1 and 1.2 and, beside them, the 1 GHz grade |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make vt-mix` | Clock tree by sink group, Vt mix |
 | `make port-window` | Port timing against the neighbours' clock arrivals, both modes at SS and FF |
@@ -314,6 +380,9 @@ the placed layout.
 | `make eco-signoff` | The ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
 | `make hold-route`, `make hold-views` | The output hold ECO on release 1.1's routed layout, and its hand-off views, under `build/eco/port_hold/` |
 | `make hold-signoff` | The output hold ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
+| `make grade-place`, `make grade-all`, `make grade-TARGET` | Any target above for the 1 GHz grade, release 1.3, under `build/grade/1ghz/` |
+| `make grade-signoff` | The grade's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
+| `make path-budget` | The worst setup path of each path class at SS on the routed layout |
 
 ## Documents
 
