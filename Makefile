@@ -233,20 +233,24 @@ LISTED_HOLD_MISS = PORT_WINDOW_CHECK=listed VIEW_TIMING_WINDOW_CHECK=listed
 HOLD_WINDOW_ARGS ?= $(LISTED_HOLD_MISS)
 
 # The layouts of releases 1.0 to 1.2 are built one after the other, since each ECO starts from
-# the layout before it; their three sign-offs then run side by side, each on SIGNOFF_JOBS, and
-# each part's output is kept in its own log and shown in order.
+# the layout before it. Their sign-offs then run two at a time beside the grade's, each on
+# SIGNOFF_JOBS, since four at once outgrew the machine's 48 GB: release 1.0's and release 1.1's,
+# then release 1.2's once release 1.0's has ended. Each part's output is kept in its own log and
+# shown in order.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 CHAIN_SIGNOFF_JOBS = 4
 CHAIN_PARTS = release-signoff eco-signoff hold-signoff
+chain_part = { $(MAKE) --no-print-directory $(1) SIGNOFF_JOBS=$(CHAIN_SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1; \
+    echo $$? > $(BUILD)/signoff/$(1).log.status; }
 signoff: eco-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
 	{ $(GRADE_MAKE) release-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
 	    $(MAKE) --no-print-directory all eco-all hold-all; status=$$?; \
 	    if [ $$status = 0 ]; then \
-	        for part in $(CHAIN_PARTS); do \
-	            { $(MAKE) --no-print-directory $$part SIGNOFF_JOBS=$(CHAIN_SIGNOFF_JOBS) > $(BUILD)/signoff/$$part.log 2>&1; \
-	              echo $$? > $(BUILD)/signoff/$$part.log.status; } & \
-	        done; \
+	        $(call chain_part,release-signoff) & first=$$!; \
+	        $(call chain_part,eco-signoff) & second=$$!; \
+	        wait $$first; $(call chain_part,hold-signoff) & third=$$!; \
+	        wait $$second; wait $$third; \
 	    fi; \
 	    wait; \
 	    if [ $$status = 0 ]; then \

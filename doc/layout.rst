@@ -86,8 +86,9 @@ your own in the flow's environment, use ``make tcl SCRIPT=FILE``. The layout
 steps run on 8 threads (``NUM_CORES``), and so does a sign-off run of its own.
 A whole sign-off run takes 40 to 60 minutes, and uses about five cores on the
 average, so ``make signoff`` builds the layouts of releases 1.0 to 1.2 one
-after the other and then runs their three sign-offs side by side on four jobs
-each (``SIGNOFF_JOBS``), beside the 1 GHz grade's on seven. Between layouts,
+after the other and then runs their sign-offs two at a time on four jobs each
+(``SIGNOFF_JOBS``), beside the 1 GHz grade's on seven. Four at once outgrew
+the machine's 48 GB. Between layouts,
 ``make signoff-timing`` is quicker. Never run ``make -n signoff``: make runs
 every recipe line that calls make, and those lines start the sign-off runs.
 
