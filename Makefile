@@ -233,10 +233,11 @@ LISTED_HOLD_MISS = PORT_WINDOW_CHECK=listed VIEW_TIMING_WINDOW_CHECK=listed
 HOLD_WINDOW_ARGS ?= $(LISTED_HOLD_MISS)
 
 # The layouts of releases 1.0 to 1.2 are built one after the other, since each ECO starts from
-# the layout before it. Their sign-offs then run two at a time beside the grade's, each on
-# SIGNOFF_JOBS, since four at once outgrew the machine's 48 GB: release 1.0's and release 1.1's,
-# then release 1.2's once release 1.0's has ended. Each part's output is kept in its own log and
-# shown in order.
+# the layout before it, and the grade's beside them. The grade's sign-off waits for release
+# 1.2's layout, which its [frozen] table reads. The releases' sign-offs then run two at a time
+# beside the grade's, each on SIGNOFF_JOBS, since four at once outgrew the machine's 48 GB:
+# release 1.0's and release 1.1's, then release 1.2's once release 1.0's has ended. Each part's
+# output is kept in its own log and shown in order.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 CHAIN_SIGNOFF_JOBS = 4
 CHAIN_PARTS = release-signoff eco-signoff hold-signoff
@@ -244,8 +245,11 @@ chain_part = { $(MAKE) --no-print-directory $(1) SIGNOFF_JOBS=$(CHAIN_SIGNOFF_JO
     echo $$? > $(BUILD)/signoff/$(1).log.status; }
 signoff: eco-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
-	{ $(GRADE_MAKE) release-signoff > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
-	    $(MAKE) --no-print-directory all eco-all hold-all; status=$$?; \
+	{ $(GRADE_MAKE) all > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & grade=$$!; \
+	    $(MAKE) --no-print-directory all eco-all hold-all; status=$$?; wait $$grade; \
+	    if [ "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 ]; then \
+	        { $(GRADE_MAKE) release-signoff >> $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
+	    fi; \
 	    if [ $$status = 0 ]; then \
 	        $(call chain_part,release-signoff) & first=$$!; \
 	        $(call chain_part,eco-signoff) & second=$$!; \
@@ -701,7 +705,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE_SETTINGS=grade/$(GRADE_NAME)/set
     GDS_PIN_METAL=1 GDS_UNBACKED_PINS= MODEL_SETUP_MARGIN=0 MODEL_SETUP_ARCS=1
 
 ifeq ($(FLOW_DIR),$(BUILD)/flow)
-grade-signoff: eco-source $(FLOW_DIR)/floorplan.odb
+grade-signoff: eco-source $(FLOW_DIR)/floorplan.odb hold-route
 	$(GRADE_MAKE) release-signoff
 
 grade-%: eco-source $(FLOW_DIR)/floorplan.odb
