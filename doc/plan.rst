@@ -716,8 +716,8 @@ by one core period, 1,000 ps.
 Period budget
 ~~~~~~~~~~~~~
 
-At 900 MHz release 1.0 met setup at SS with 118 ps to spare, and the grade
-takes 111 ps from every core path. The table gives each path class's worst
+At 900 MHz release 1.0 met setup at SS with about 120 ps to spare, and the
+grade takes 111 ps from every core path. The table gives each path class's worst
 setup slack at SS on the routed layouts, by the layout tool's extraction
 (``make path-budget``, run 15): what the 1,111 ps clock left in release 1.0
 and what the 1,000 ps clock leaves in the grade. Each slack counts the 35 ps of
@@ -778,7 +778,9 @@ period less its outside delay, less uncertainty and setup: 465 ps less setup
 for ``cmp_``, into the staging registers through eight stages. Each output
 keeps its outside delay against the 73 ps hold budget below, so the delay cells
 that hold repair puts in front of an output's port buffer come out of that
-output's setup slack; the outputs keep 80 ps or more.
+output's setup slack; the outputs keep 80 ps or more. Sign-off's own
+extraction gives the grade +78.5 ps of setup slack at SS, on a ``cmp_`` input
+(run 15).
 
 SLVT cells
 ~~~~~~~~~~

@@ -174,8 +174,58 @@ and 3.00 mW, and the cells 17.4 mW against 15.9 mW, with the same 2.64 mW of
 leakage. Dynamic power follows the clock (1.11 times); the IR drop rises from
 1.72% to 1.91% on VDD.
 
+Clean build
+-----------
+
+``make signoff`` ran from a clean checkout of commit 8a72ded, in an empty build
+folder and with an empty home folder. It built all four layouts; each final
+DEF is identical to the working build's, so the clean and working runs judge
+the same layouts. Two things then went wrong, both in ``make signoff``'s own
+scheduling:
+
+- The first clean run, of commit a714c96, ran the three releases' sign-offs and
+  the grade's at once, and with a fifth run beside them the kernel stopped a
+  run for memory (43 of 48 GB in use). Commit 8a72ded runs the releases'
+  sign-offs two at a time.
+- In the run of commit 8a72ded the grade's sign-off started beside the
+  releases' layouts and reached its ``[frozen]`` check before release 1.2's DEF
+  stood: ``error run: frozen.start: there is no file
+  build/eco/port_hold/flow/final.def``. Commit 26bd0b6 starts the grade's
+  sign-off once the releases' layouts stand.
+
+The clean checkout was brought to commit 26bd0b6, which changes the ``signoff``
+recipe alone, and each part of ``make signoff`` ran to its end in the same
+build: ``make grade-signoff``, release 1.0's and release 1.1's parts, which
+were running, and ``make hold-signoff``, started by hand once the grade's
+failed part had been stopped, ahead of its turn in the recipe:
+
+.. code-block:: text
+
+   make grade-signoff (72.5 min, commit 26bd0b6)
+   SIGNOFF PASS rcs_1ghz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   every project script and view check of the grade: passed (view timing with 1 listed model miss)
+   release 1.0's part
+   SIGNOFF PASS rcs: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   release 1.1's part
+   SIGNOFF PASS rcs_err_first: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   make hold-signoff (commit 26bd0b6)
+   SIGNOFF PASS rcs_port_hold: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   every project script and view check of releases 1.0, 1.1 and 1.3: passed
+   view timing of releases 1.0 and 1.1.1: window misses listed (APB at SS and FF, rel_ at FF)
+   release 1.2's project scripts: still running when this record was written
+
+The release run, ``signoff run signoff/rcs_1ghz.toml --release`` on the
+grade's layout with the files of commit 26bd0b6, had passed 18 checks (lock,
+design, structure, frozen, timing, electrical, grid, LVS, crossings, macros and
+equivalence among them) and not ended when this record was written; it is
+open.
+
 What failed or went unchecked
 -----------------------------
+
+- The release run of the grade did not end within the session, and no single
+  ``make signoff`` invocation has yet run all four parts to their end; both
+  stay open.
 
 - The first sign-off of the grade was stopped before its end: it had no
   ``--record``, and ``runs/signoff.csv`` held no row for the new configuration,
@@ -195,5 +245,16 @@ What failed or went unchecked
   160 ps.
 - DRC of the grade's GDS rests on sign-off's default draw of 52 of the die's
   260 windows; a second draw (seed 2) was stopped to free the machine for the
-  clean build. Five more draws on release 1.2's GDS (seeds 5 to 9) were clean.
+  clean build. Five more draws on release 1.2's GDS (seeds 5 to 9) were clean;
+  with run 14's four they judged 172 of its 260 windows
+  (``scripts/drc_windows``), and 88 were not reached, most in the east column
+  (x 113.5 to 123.0 um), along the north edge and over the SRAM columns:
+
+  .. code-block:: text
+
+     build/signoff/port_hold.drc_9                  52     3     172
+        19 .xxx....x.x..
+        14 xxxxxxxxxxxx.
+         4 xxxxxxxxxxxx.
+         0 xxx.....xx...
 

@@ -223,10 +223,17 @@ clock tree.
 | Workload power, typical corner | | 194.6 mW (177.2 mW in the macros, estimate) | 175.5 mW (159.6 mW) |
 | Router and deck violations | none | 0 | 0 |
 
-Release 1.3 passes sign-off: `signoff run signoff/rcs_1ghz.toml --record` gave
-SIGNOFF PASS on the grade's layout (run 15), and every project script and view
-check passed on it, with one listed model miss of the slice harness (Known
-limits). Nothing is pending in signoff/pending.
+Release 1.3 is signed off. `signoff run signoff/rcs_1ghz.toml --record` gave
+SIGNOFF PASS on the grade's layout (run 15, flow of commit e6752e0, figures
+recorded in commit 51ceec5). From a clean checkout of commit 8a72ded, with an
+empty build folder and an empty home folder, `make signoff` built all four
+layouts, each identical to run 15's; the grade's sign-off then stopped at its
+`[frozen]` check, which it had reached before release 1.2's layout stood
+(mended in commit 26bd0b6). In the same build at commit 26bd0b6, each part of
+`make signoff` ran to its end: `make grade-signoff` (72.5 min), release 1.0's
+and release 1.1's parts, and `make hold-signoff`, started by hand ahead of its
+turn. Each sign-off gave SIGNOFF PASS, for `signoff/rcs.toml`, `signoff/rcs_err_first.toml`, `signoff/rcs_port_hold.toml` and `signoff/rcs_1ghz.toml`, and every project script and view check passed on releases 1.0, 1.1 and 1.3 (releases 1.0 to 1.1.1 list their known hold misses); release 1.2's scripts were still running when this was written, and they passed in run 14 on the same layout. `signoff run signoff/rcs_1ghz.toml --release`, on the same layout with the files of commit 26bd0b6, had passed 18 checks and not ended when this was written, so the release run is open. Nothing is pending in signoff/pending; the slice
+harness lists one model miss (Known limits).
 
 ## Known limits
 
@@ -326,8 +333,10 @@ Release 1.2 adds these:
 - The model reads some input setup checks up to 10.0 ps harsher than the flat
   block (`apb_pwrite` at SS), where the harness's input slews fall between the
   model's table points.
-- Four DRC draws on release 1.2's GDS, all clean, judged 131 of the die's 260
-  windows. The 44 draws of run 13 were made on release 1.1's GDS.
+- Nine DRC draws on release 1.2's GDS (sign-off's default and seeds 2 to 9),
+  all clean, judged 172 of the die's 260 windows; 88 were not judged, most of
+  them in the east column, along the north edge and over the SRAM columns
+  (runs 14 and 15). The 44 draws of run 13 were made on release 1.1's GDS.
 
 Release 1.3 adds these:
 
