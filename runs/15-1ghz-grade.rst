@@ -210,9 +210,9 @@ failed part had been stopped, ahead of its turn in the recipe:
    SIGNOFF PASS rcs_err_first: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    make hold-signoff (commit 26bd0b6)
    SIGNOFF PASS rcs_port_hold: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-   every project script and view check of releases 1.0, 1.1 and 1.3: passed
+   make hold-signoff: 111.7 min, rc 0
+   every project script and view check of the four layouts: passed
    view timing of releases 1.0 and 1.1.1: window misses listed (APB at SS and FF, rel_ at FF)
-   release 1.2's project scripts: still running when this record was written
 
 The release run, ``signoff run signoff/rcs_1ghz.toml --release`` on the
 grade's layout with the files of commit 26bd0b6, had passed 18 checks (lock,
