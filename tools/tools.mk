@@ -44,6 +44,12 @@ endef
 simulate = { $(POPPY) sim -f $(1)/files.f --top $(2) --seed 1 $(3); echo $$? > $(1)/sim.status; } 2>&1 \
     | tee $(1)/sim.log; test "$$(cat $(1)/sim.status)" = 0 && grep -q ": [0-9]* passed, 0 failed$$" $(1)/sim.log
 
+# A testbench run from DIR/files.f, shown as it runs and kept in DIR/sim.log. It passes on exit
+# code 0 with a BENCH PASS line and no BENCH FAIL: $(call bench_run,DIR,TOP,PLUSARGS)
+bench_run = { $(POPPY) sim -f $(1)/files.f --top $(2) --seed 1 $(3); echo $$? > $(1)/sim.status; } 2>&1 \
+    | tee $(1)/sim.log; test "$$(cat $(1)/sim.status)" = 0 && grep -q "^BENCH PASS$$" $(1)/sim.log \
+    && ! grep -q "BENCH FAIL" $(1)/sim.log
+
 # Options of the layout tool's own, beside OpenROAD's, for the clock tree and the detailed route:
 # a bound on the tree's skew, which the builder would otherwise spend on data paths, and a time
 # limit that ends a detailed route that does not converge.
