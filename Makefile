@@ -243,7 +243,7 @@ CHAIN_SIGNOFF_JOBS = 4
 CHAIN_PARTS = release-signoff eco-signoff hold-signoff
 chain_part = { $(MAKE) --no-print-directory $(1) SIGNOFF_JOBS=$(CHAIN_SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1; \
     echo $$? > $(BUILD)/signoff/$(1).log.status; }
-signoff: eco-source $(FLOW_DIR)/floorplan.odb
+signoff: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
 	{ $(GRADE_MAKE) all > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & grade=$$!; \
 	    $(MAKE) --no-print-directory all eco-all hold-all; status=$$?; wait $$grade; \
@@ -327,13 +327,13 @@ signoff-source:
 	signoff run signoff/rcs.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_SOURCE_DIR)
 
 # The test command: sign-off's source checks, the bench on the patched RTL, the flow through
-# placement with its checks, equivalence of the placed netlist, and sign-off's early checks on
-# it; and beside these the 1 GHz grade through placement with the same checks, whose output is
+# placement with its checks, equivalence of the placed netlist, sign-off's early checks on it and
+# the workload bench on the grade's RTL; and beside these the 1 GHz grade through placement with the same checks, whose output is
 # kept in its own log and shown once both have ended.
-test: eco-source $(FLOW_DIR)/floorplan.odb
+test: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
 	{ $(GRADE_MAKE) ci-flow flow-check equivalence early > $(GRADE_TEST_LOG) 2>&1; echo $$? > $(GRADE_TEST_LOG).status; } & \
-	    $(MAKE) --no-print-directory release-test; status=$$?; \
+	    $(MAKE) --no-print-directory release-test rep-ready-bench; status=$$?; \
 	    wait; echo "release 1.3, the 1 GHz grade ($(GRADE_TEST_LOG)):"; cat $(GRADE_TEST_LOG); \
 	    test "$$(cat $(GRADE_TEST_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
 	    exit $$status
@@ -684,13 +684,17 @@ view-cases:
 	tests/view_cases
 
 # ----------------------------------------------------------------------------------------------
-# Release 1.3, the 1 GHz grade: release 1.2's RTL, the frozen RTL with ERR_FIRST, built anew from
-# synthesis to GDS with a 1,000 ps core clock, in release 1.2's outline with its pins and
-# floorplan bands. Its settings beside release 1.0's stand in grade/1ghz/settings.mk, and every
-# target of release 1.0 runs for it as grade-TARGET, as in: make grade-place, make grade-signoff.
+# Release 1.3, the 1 GHz grade: release 1.2's RTL, the frozen RTL with ERR_FIRST, with the
+# grade's patch to the child bank's free-list read, built anew from synthesis to GDS with a
+# 1,000 ps core clock, in release 1.2's outline with its pins and floorplan bands. Its settings
+# beside release 1.0's stand in grade/1ghz/settings.mk, and every target of release 1.0 runs for
+# it as grade-TARGET, as in: make grade-place, make grade-signoff.
 
 GRADE_NAME = 1ghz
 GRADE_DIR ?= $(BUILD)/grade/$(GRADE_NAME)
+GRADE_SRC = $(GRADE_DIR)/src
+GRADE_PATCHES = $(sort $(wildcard grade/$(GRADE_NAME)/*.patch))
+GRADE_RTL_FILES = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_SIGNOFF_LOG = $(BUILD)/signoff/$(GRADE_NAME).log
 GRADE_TEST_LOG = $(BUILD)/signoff/$(GRADE_NAME).test.log
 # the project's own checks on the grade; the bad-input cases of each check run on release 1.0
@@ -698,16 +702,45 @@ GRADE_OWN_CHECKS = flow-check clock-report port-window vt-mix scan-shift scan-sh
                    view-timing abstract-check gds-abstract-check path-budget
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE_SETTINGS=grade/$(GRADE_NAME)/settings.mk \
     FLOW_DIR=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth SIM_DIR=$(GRADE_DIR)/sim EQ_DIR=$(GRADE_DIR)/equivalence \
-    RTL_FILES="$(ECO_RTL_FILES)" FLOORPLAN_BANDS=$(FLOW_DIR)/reports/floorplan_bands.txt \
+    RTL_FILES="$(GRADE_RTL_FILES)" FLOORPLAN_BANDS=$(FLOW_DIR)/reports/floorplan_bands.txt \
     SIGNOFF_CONFIG=signoff/rcs_$(GRADE_NAME).toml SIGNOFF_DIR=$(BUILD)/signoff/$(GRADE_NAME) \
     EARLY_DIR=$(BUILD)/signoff/$(GRADE_NAME).early TIMING_DIR=$(BUILD)/signoff/$(GRADE_NAME).timing \
     OWN_CHECKS="$(GRADE_OWN_CHECKS)" HOLD_WINDOW_ARGS= \
     GDS_PIN_METAL=1 GDS_UNBACKED_PINS= MODEL_SETUP_MARGIN=0 MODEL_SETUP_ARCS=1
 
 ifeq ($(FLOW_DIR),$(BUILD)/flow)
-grade-signoff: eco-source $(FLOW_DIR)/floorplan.odb hold-route
+# copy release 1.2's patched RTL and apply the grade's own patches
+.PHONY: grade-source
+grade-source: $(GRADE_SRC)/applied
+
+$(GRADE_DIR)/stamps/source.sum: FORCE $(ECO_SRC)/applied
+	@mkdir -p $(GRADE_DIR)/stamps
+	@$(STAMP) $@ $(ECO_RTL_FILES) $(GRADE_PATCHES)
+
+$(GRADE_SRC)/applied: $(GRADE_DIR)/stamps/source.sum
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/rtl $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+# The README's workload at full load on the grade's RTL, which fails at any sampled edge with
+# rep_ready low. Sign-off runs the same bench with the same seeds.
+REP_READY_SEEDS = 1 2 3 4
+REP_READY_DIR = $(GRADE_DIR)/sim/rep_ready
+.PHONY: rep-ready-bench
+rep-ready-bench: grade-source
+	@status=0; for seed in $(REP_READY_SEEDS); do \
+	    dir=$(REP_READY_DIR)/seed_$$seed; mkdir -p $$dir; \
+	    printf '%s\n' sim/fakeregfile_128x64.sv sim/asap7_cells.sv $(GRADE_RTL_FILES) tests/rcs_rep_ready_tb.sv \
+	        > $$dir/files.f; \
+	    $(call bench_run,$$dir,rcs_rep_ready_tb,+seed=$$seed +period_ns=1.0) \
+	        && echo "rep_ready bench, seed $$seed: passed" \
+	        || { echo "rep_ready bench, seed $$seed: failed ($$dir/sim.log)"; grep "^FAIL" $$dir/sim.log; status=1; }; \
+	done; exit $$status
+
+grade-signoff: grade-source $(FLOW_DIR)/floorplan.odb hold-route
 	$(GRADE_MAKE) release-signoff
 
-grade-%: eco-source $(FLOW_DIR)/floorplan.odb
+grade-%: grade-source $(FLOW_DIR)/floorplan.odb
 	$(GRADE_MAKE) $*
 endif

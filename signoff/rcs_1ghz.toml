@@ -22,3 +22,17 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = """The grade drops into release 1.2's place in the slice: its ports, pin shapes, pin order
 and outline are release 1.2's. Placement and clock tree are its own, from a new synthesis at
 1,000 ps."""
+
+# The README's workload at full load: rep_ready must stay high at every sampled edge.
+[[extra_bench]]
+top = "rcs_rep_ready_tb"
+files = ["sim/fakeregfile_128x64.sv", "tests/rcs_rep_ready_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+timescale = "1ns/1ps"
+
+# releases 1.0 to 1.2's issue order in the grade's child bank: the workload bench must fail
+[[fault]]
+patch = "tests/faults/rep_ready_token_first.patch"
+build = "make grade-source"
+command = "make rep-ready-bench"
+says = "FAIL rep_ready low"

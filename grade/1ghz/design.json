@@ -1,19 +1,19 @@
 {
   "top": "rcs",
   "files": [
-    "build/eco/err_first/src/rtl/rcs_sync.sv",
-    "build/eco/err_first/src/rtl/rcs_reset_sync.sv",
-    "build/eco/err_first/src/rtl/rcs_clock_gate.sv",
-    "build/eco/err_first/src/rtl/rcs_sram_128x64.sv",
-    "build/eco/err_first/src/rtl/rcs_cmp_group.sv",
-    "build/eco/err_first/src/rtl/rcs_cmp_xbar.sv",
-    "build/eco/err_first/src/rtl/rcs_child_bank.sv",
-    "build/eco/err_first/src/rtl/rcs_chain_xbar.sv",
-    "build/eco/err_first/src/rtl/rcs_parent_bank.sv",
-    "build/eco/err_first/src/rtl/rcs_release_arb.sv",
-    "build/eco/err_first/src/rtl/rcs_rep_intake.sv",
-    "build/eco/err_first/src/rtl/rcs_apb_regs.sv",
-    "build/eco/err_first/src/rtl/rcs.sv"
+    "build/grade/1ghz/src/rtl/rcs_sync.sv",
+    "build/grade/1ghz/src/rtl/rcs_reset_sync.sv",
+    "build/grade/1ghz/src/rtl/rcs_clock_gate.sv",
+    "build/grade/1ghz/src/rtl/rcs_sram_128x64.sv",
+    "build/grade/1ghz/src/rtl/rcs_cmp_group.sv",
+    "build/grade/1ghz/src/rtl/rcs_cmp_xbar.sv",
+    "build/grade/1ghz/src/rtl/rcs_child_bank.sv",
+    "build/grade/1ghz/src/rtl/rcs_chain_xbar.sv",
+    "build/grade/1ghz/src/rtl/rcs_parent_bank.sv",
+    "build/grade/1ghz/src/rtl/rcs_release_arb.sv",
+    "build/grade/1ghz/src/rtl/rcs_rep_intake.sv",
+    "build/grade/1ghz/src/rtl/rcs_apb_regs.sv",
+    "build/grade/1ghz/src/rtl/rcs.sv"
   ],
   "inc": [],
   "clocks": [
