@@ -18,7 +18,7 @@ STAMP = scripts/stamp
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: path-budget release-signoff release-test all views view-timing synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
+.PHONY: view-sdc path-budget release-signoff release-test all views view-timing synth floorplan pdn place cts global-route route gds routed-picture signoff signoff-timing clock-report \
         vt-mix port-window report-cases picture equivalence early flow-check flow-check-cases ci-flow signoff-source test tcl clean-flow FORCE
 
 # Each stage runs when the content of what it reads changes: its script, the files before it
@@ -159,7 +159,8 @@ VIEWS_DIR = $(FLOW_DIR)/views
 views: $(VIEWS_DIR)/rcs.lef
 
 $(STAMPS)/views.sum: FORCE $(FLOW_DIR)/final.odb
-	@$(STAMP) $@ flow/views.tcl flow/model_corrections.py $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/final.def -- \
+	@$(STAMP) $@ flow/views.tcl flow/model_corrections.py flow/view_sdc.tcl /opt/signoff/sdc.tcl $(SDC_FILE) \
+	    $(SHIFT_SDC_FILE) $(FLOW_DIR)/final.def -- \
 	    $(call values,LIB_FILES FAST_LIB_FILES SLVT_SLOW_LIB_FILES SLVT_FAST_LIB_FILES PLATFORM_DIR \
 	        MODEL_SETUP_MARGIN MODEL_SETUP_ARCS)
 
@@ -181,9 +182,26 @@ $(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum $(FLOW_DIR)/final.gds
 	    python3 flow/model_corrections.py --sdc $$sdc --setup-margin $(MODEL_SETUP_MARGIN) \
 	        $(if $(filter 1,$(MODEL_SETUP_ARCS)),--setup-arcs $${model%.lib}_setup_arcs.tsv) $$model || exit 1; \
 	done
-	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS_DIR)/
 	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEWS_DIR)/
+	rm -f $(VIEWS_DIR)/rcs_*_undriven.sdc
+	$(MAKE) --no-print-directory view-sdc
 	@ls $(VIEWS_DIR)
+
+# The views' constraints of each mode, with each port budget's clock and reference pin written
+# out, so that they read without the sign-off helper. Each is then read back in a session of its
+# own and must time every port as the flow's constraints do.
+view-sdc:
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@pids=; for mode in func shift; do \
+	    sdc=$(SDC_FILE); if [ $$mode = shift ]; then sdc=$(SHIFT_SDC_FILE); fi; \
+	    { for step in write check; do \
+	        log=$(FLOW_DIR)/logs/view_sdc_$${mode}_$$step.log; \
+	        VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC_MODE=$$mode VIEW_SDC_STEP=$$step VIEW_SDC_SOURCE=$$sdc \
+	        VIEW_SDC_SLACKS=$(FLOW_DIR)/reports/view_sdc_$$mode.tsv $(call timer_script,flow/view_sdc.tcl) > $$log 2>&1; \
+	        status=$$?; grep -h "^view sdc\|^FAIL\|^failed" $$log; \
+	        [ $$status = 0 ] || { echo "failed: view sdc, $$mode mode, $$step ($$log)"; exit 1; }; \
+	    done; } & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 
 # The timing models against the flat routed block and its SPEF, both in a slice harness whose
 # outside registers are clocked at the neighbours' figure, for each mode at each corner. The

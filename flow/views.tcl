@@ -25,14 +25,14 @@ foreach lib $libraries {
 # driver into every arc, and the integrator's own drivers take its place. Ports count from the
 # mean clock arrival, as at sign-off.
 set constraints [open [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]]
-set kept [open $views/rcs_${mode}_undriven.sdc w]
+set kept [open $flow_dir/rcs_${mode}_undriven.sdc w]
 foreach line [split [read $constraints] "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} { puts $kept $line }
 }
 close $constraints
 close $kept
 set ::clock_tree_built 1
-read_sdc $views/rcs_${mode}_undriven.sdc
+read_sdc $flow_dir/rcs_${mode}_undriven.sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
