@@ -645,11 +645,12 @@ take back every buffer that the block held, and the fabric copies of the block's
 children must be flushed. The edge at which the core enters reset, two ``clk``
 edges after ``rst_n`` falls, is the last at which transfers take place: a
 request or token taken there is forgotten, and a release handed over there
-counts. After ``rst_n`` rises the block sweeps its tables for about 130 cycles
-before it returns credits and raises ``rep_ready``.
+counts. After ``rst_n`` rises the block sweeps its tables, and the interface
+document, section Resets, gives the edge at which the credits and ``rep_ready``
+come.
 
-``presetn`` resets the APB side alone. While it is low ``apb_pready`` is low and
-an access in progress is dropped, and the core goes on. A core reset alone
+``presetn`` resets the APB side alone, and an access in progress is dropped
+while the core goes on. A core reset alone
 leaves the APB side running, and an access that meets it ends with
 ``apb_pslverr``. The interface document, section Resets, gives every case.
 
@@ -691,8 +692,8 @@ The block has 24 scan chains of at most 361 registers: chains 0 to 22 on
 ``clk`` and chain 23 on ``pclk`` (63 registers). Shift both clocks at 10 ns with
 ``scan_en`` high. The chains invert data wherever the scan cells do, and the
 scan outputs are held low while ``scan_en`` is low. A shift leaves every
-register random and the tables untouched, so apply both resets after a scan
-shift before functional use. The reset sweeps the tables again.
+register and the table contents random, so apply both resets after a scan
+shift before functional use. The reset sweeps the tables clean.
 
 What was run and what was not
 -----------------------------

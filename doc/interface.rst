@@ -293,8 +293,9 @@ high. A request with N nonzero creates the parent with count N, head pointer and
 queue. A request with N equal to zero only adds children to a parent that an
 earlier request created. Each nonzero bitmap creates one child with that bitmap
 and the request's parent handle. Ingress must send exactly N children in all for
-a parent, each with a nonzero bitmap, and may reuse a parent handle once it has
-seen that parent's release.
+a parent, each with a nonzero bitmap, and may reuse a parent handle once the
+buffer manager has taken that parent's release. ``rep_valid`` and ``rep_data``
+may change at any edge at which no request is taken.
 
 The handles of a request accepted at edge k are on ``rep_handles`` from edge k+1
 to edge k+2 only, in cycle k+2, so the sender samples them at edge k+2. There is no
@@ -318,18 +319,18 @@ Completions
 
 Each port has four credits. The sender starts from zero credits at reset and may
 send one token per cycle while it holds a credit. Each edge at which
-``cmp_credit[p]`` is high returns one credit to port p. After a core reset the
-block returns four credits to every port, one per cycle, once the table sweep
-has ended. After that it returns a credit each time a token of that port moves
-from the port's four staging slots into its token FIFO, so a port has at most
-four tokens staged and 64 queued.
+``cmp_credit[p]`` is high returns one credit to port p, which pays for a token
+from the next edge on. After a core reset the block returns four credits to
+every port, one per cycle, once the table sweep has ended. After that it returns
+a credit each time a token of that port moves from the port's four staging slots
+into its token FIFO, so a port has at most four tokens staged and 64 queued.
 
 A token from port p names a child and clears bit p of its bitmap. Tokens of one
-port are processed in the order they arrive. The order between tokens of
-different ports is free. When the last bit clears, the child is freed and its
-parent's count is decremented. When the count reaches zero the parent is freed and
-its release is sent. The order in which releases of different parents leave is
-free.
+port that name one child bank are processed in the order they arrive. The order
+between all other tokens is free. When the last bit clears, the child is freed
+and its parent's count is decremented. When the count reaches zero the parent is
+freed and its release is sent. The order in which releases of different parents
+leave is free.
 
 Without contention, a token sampled at edge 1 as the last one owed by its parent
 gives a release that is on ``rel_data`` from edge 11 on, so the buffer manager
@@ -355,10 +356,10 @@ gives error 4 or 7 alone.
      - What happens to the operation
    * - 0
      - Token format
-     - The token's parity is wrong or its port field is not the port it came on. It is dropped after its credit is returned.
+     - The token's parity is wrong or its port field is not the port it came on. It is dropped after its credit is returned. Its bit stays owed, so the port may send it again.
    * - 1
      - Credit overrun
-     - A token arrives on a port that holds no credit. It is dropped and no credit is returned for it.
+     - A token arrives on a port that holds no credit, also during the table sweep after a core reset, and at an edge at which a credit returns to a port that held none. It is dropped and no credit is returned for it. Its bit stays owed, so the port may send it again.
    * - 2
      - Child not valid
      - A token names a child that is not live. Nothing changes.
@@ -370,13 +371,13 @@ gives error 4 or 7 alone.
      - A token or a free-list read finds a child entry with bad parity. The entry is not changed. Its parent is never released. A free-list read with bad parity also drops the rest of the bank's free list, whose entries are then lost until the next core reset.
    * - 5
      - Parent not valid
-     - A child that completes names a parent that is not live. Nothing changes.
+     - A child that completes names a parent that is not live. The child is freed all the same, and nothing else changes.
    * - 6
      - Parent count zero
-     - A child that completes names a live parent whose count is already zero. Nothing changes.
+     - A child that completes names a live parent whose count is already zero. The child is freed all the same, and nothing else changes.
    * - 7
      - Parent parity
-     - A child that completes finds its parent entry with bad parity. The entry is not changed and the parent is never released.
+     - A child that completes finds its parent entry with bad parity. The child is freed all the same. The parent entry is not changed and the parent is never released.
    * - 8
      - Empty request
      - A request with N equal to zero and no child. Nothing changes.
@@ -408,7 +409,9 @@ also while the count is held at 0xFFFF, and only while valid is low. Later error
 errors counted at one edge are ranked, and ERR_FIRST takes the first of them.
 An error with a lower number ranks first. Among errors of one number, the lower
 port ranks first for errors 0 and 1, and the lower bank (handle bits [2:0])
-for errors 2 to 7. Completion group g serves ports 4g to 4g+3. It reports at
+for errors 2 to 7. Every completion group takes the same number of cycles from
+a token to its error count, and every bank the same number from an operation
+to its error count. Completion group g serves ports 4g to 4g+3. It reports at
 most one token format error per edge and holds any others, oldest first, for
 the following edges, so each is counted and ranked at the edge at which it is
 reported. The group reads no further tokens while it holds one, so it never
@@ -456,11 +459,13 @@ Registers
 ---------
 
 The registers sit in the core clock domain. An APB access crosses to it by a
-request and acknowledge handshake and takes about five ``pclk`` cycles. Reads
-return ``apb_prdata``; writes take ``apb_pwdata``. Every access to an address not
-in the table, every write to a read-only register and every access while the core
-is not running ends with ``apb_pslverr`` high and has no effect. A read that ends
-with ``apb_pslverr`` returns zero.
+request and acknowledge handshake and takes about five ``pclk`` cycles, and at
+most twelve, from the setup phase to the edge at which it ends. The core does
+not need ``pclk``, which may stop between accesses and may start after the core
+runs. Reads return ``apb_prdata``; writes take ``apb_pwdata``. Every access to
+an address not in the table, every write to a read-only or read-clear register
+and every access while the core is not running ends with ``apb_pslverr`` high
+and has no effect. A read that ends with ``apb_pslverr`` returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +486,7 @@ with ``apb_pslverr`` returns zero.
    * - 0x008
      - INJECT
      - RW
-     - [0] write the next created child with bad parity. [1] write the next created parent with bad parity. Each bit clears itself when used. A write in the cycle in which a bit is used takes precedence.
+     - [0] write the next created child (child 0 when a request creates two) with bad parity. [1] write the next created parent with bad parity. Each bit clears itself when used. A write in the cycle in which a bit is used takes precedence.
    * - 0x00C
      - ERR_FLAGS
      - RW1C
@@ -524,7 +529,9 @@ the second edge after it rises. While the core is in reset, ``cmp_credit``,
 ``rep_ready`` and ``rel_valid`` are low, tokens and requests are ignored, and every
 core register is cleared. After the reset the block writes every child and parent
 entry invalid with good parity, all sixteen banks at once in 128 cycles. Only
-then is it running: STATUS[0] rises, the credits return and ``rep_ready`` may rise.
+then is it running: STATUS[0] rises, the first credit of every port and
+``rep_ready`` come at the 131st edge after the core leaves reset, and the other
+three credits at the three edges after it.
 No port accepts a transfer from the moment the core enters reset until it is
 running. The edge at which the core enters reset is the last at which transfers
 take place, because the handshakes of the cycle before it are still high. A
@@ -545,9 +552,11 @@ forgets every child and parent:
   that the scoreboard held.
 
 ``presetn`` resets the APB side alone. It is synchronized to ``pclk`` by two
-registers. While it is active ``apb_pready`` is low, an access in progress is
-dropped, and the core goes on. If the core had already started that access, its
-effect stands. The first access after ``presetn`` rises is served normally.
+registers, and the APB side is in reset from the second ``pclk`` edge after
+``presetn`` falls to the second edge after it rises. While it is in reset,
+``apb_pready`` is low, an access in progress is dropped, and the core goes on.
+If the core had already started that access, its effect stands. The first access
+after ``presetn`` rises is served normally.
 
 An APB access meets a core reset in one of these ways:
 
@@ -558,9 +567,9 @@ An APB access meets a core reset in one of these ways:
    * - Case
      - Outcome
    * - The access starts while the core is in reset or sweeping
-     - It ends at once with ``apb_pslverr`` and has no effect.
+     - It ends with ``apb_pslverr`` after at most three wait states and has no effect.
    * - The core enters reset after the access started and before its answer reached the APB side
-     - The access ends with ``apb_pslverr``, about three ``pclk`` cycles after the core left the running state. Whatever the access changed was cleared by the reset, as every core register was.
+     - The access ends with ``apb_pslverr``, within five ``pclk`` cycles after the core left the running state. Whatever the access changed was cleared by the reset, as every core register was.
    * - The core answered before it entered reset
      - The access ends normally with its true read data. The core keeps its answer through the reset until the APB side has taken it. A write's effect was then cleared by the reset.
    * - A request still held when the core leaves reset
@@ -574,4 +583,4 @@ With ``scan_en`` high every register of the block shifts from ``scan_in`` to
 ``pclk``, each of at most 500 registers. The chains invert data wherever the
 scan cells do. The table contents are not on a chain. Return ``scan_en`` low and
 apply both resets before functional use: a scan shift leaves every register
-random.
+and the table contents random.

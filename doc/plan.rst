@@ -452,14 +452,15 @@ their enable. In ``shift`` mode both clocks run at 10 ns.
 Sizes
 -----
 
-The conflict queues set most of the area. The first synthesis at depths 4, 6
-and 8 gave 42,389, 44,364 and 45,860 cells, so ``CONFLICT_DEPTH`` is 8, the
-depth nearest the planned 50,000 cells (the run record Conflict depth from the
-first synthesis). The block then held 9,428 registers. Since the create queues
-became single registers (review row S6), synthesis gives 42,339 cells and the
-block holds 8,356 registers in its scan chains (run 08). The outline, the bands
-and the macro columns are derived from the synthesized area in the layout
-guide, section Floorplan.
+The conflict queues set most of the area. The first synthesis at depths 4, 6 and
+8 gave 42,389, 44,364 and 45,860 cells (the run record Conflict depth from the
+first synthesis). ``CONFLICT_DEPTH`` is 8, because on the workload it gives
+about 4,000 completions per 1,000 cycles against about 3,810 at depth 4, and it
+leaves more room for a hammered bank (review row R11). The block then held 9,428
+registers. Since the create queues became single registers (review row S6),
+synthesis gives 42,339 cells and the block holds 8,356 registers in its scan
+chains (run 08). The outline, the bands and the macro columns are derived from
+the synthesized area in the layout guide, section Floorplan.
 
 Throughput
 ----------
