@@ -120,9 +120,12 @@ The model gives the same windows within 2.5 ps.
 Release 1.3
 -----------
 
-Release 1.3 is the 1 GHz grade of release 1.2: the same function, ports, pin
-shapes and places, pin order and outline, with ``clk`` at 1,000 ps. It takes
-release 1.2's place in the slice. Its layout is new from synthesis on, so its
+Release 1.3 is the 1 GHz grade of release 1.2: the same ports, pin shapes and
+places, pin order and outline, with ``clk`` at 1,000 ps. It takes release 1.2's
+place in the slice. Its function is release 1.2's but for the order in which a
+child bank issues its work: a free-list read goes ahead of token operations, so
+that ``rep_ready`` stays high under full load, which releases 1.0 to 1.2 miss at
+a few edges in 100,000 (the interface, Replication requests). Its layout is new from synthesis on, so its
 cells, clock tree, macro clock leaves and grid connections differ from release
 1.2's; the macros stand where they stand in every release. ``make grade-views``
 writes its views into ``build/grade/1ghz/flow/views/``, the same files as
@@ -337,9 +340,19 @@ for an opening of two track pitches round each pin, and the M8 supply straps.
    * - ``rcs_slow.spef``, ``rcs_fast.spef``
      - Extracted parasitics (ASAP7 has one set of RC rules for both corners)
    * - ``rcs_func.sdc``, ``rcs_shift.sdc``
-     - The block's constraints in each mode, and ``rcs_func_undriven.sdc``
-       and ``rcs_shift_undriven.sdc``, the same without port drivers, which
-       the models come from
+     - The block's constraints in each mode, with every port budget counted
+       from a named register clock pin of the routed netlist
+
+The constraints are plain SDC and need no other file. Each port budget counts
+from the clock at one register's clock pin, the one nearest the mean arrival of
+that clock's registers at SS and FF, and each file gives those means in a
+comment. Read a mode's file after ``final.v`` is linked and the SPEF of the
+corner is read, to time the block alone. The file propagates the clocks.
+``make view-sdc`` writes both files from a session with SS and FF loaded, reads
+each back in another without the sign-off tool, and fails unless every port's
+setup and hold slack equals that of the flow's constraints. A slice top that places
+the block as its timing models does not read these files: the models hold the
+block's side of every port path, and the top's own constraints time the rest.
 
 Time the scan and APB ports of a slice top in shift mode with the shift models,
 and the functional ports with the functional ones. In the shift models the

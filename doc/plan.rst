@@ -131,7 +131,7 @@ Child bank engine
 ~~~~~~~~~~~~~~~~~
 
 One operation issues per cycle, in this order: the table sweep after reset, the
-create register, the head of the conflict queue, a free-list read. An
+create register, a free-list read, the head of the conflict queue. An
 issued operation's address is captured by the macro at the issue edge (stage 1).
 In the next cycle the macro's data, or the forwarded result, is modified and
 written back, and the result register is loaded at the same edge (stage 2).
@@ -154,11 +154,17 @@ reset a counter refills it with the 256 never-used entries, one per cycle while
 the buffer has room. A freed entry goes into the buffer when it has room, and is
 written as zero. Otherwise it is linked onto the free list: its word gets the
 current head in bits [7:0] and the head register takes the entry. A pop issues
-only when the counter is used up, the list is not empty, the buffer holds one
-handle or none, the create and conflict queues leave the slot idle, and the
-operation in flight is neither a token operation (which may move the head at its
-write-back) nor a pop. So at most one pop is ever in flight, it never reads a
-head that is about to change, and the buffer always has room for its result.
+when the counter is used up, the list is not empty, the buffer holds one handle
+or none, no create takes the slot and no pop is in flight. It goes ahead of a
+token operation, so that a bank kept busy by tokens still refills its buffer,
+and pops take at most every other slot. A token operation in flight moves the
+head only when it links a freed entry while the buffer is full, which never
+meets a wanted pop. So at most one pop is ever in flight, it never reads a head
+that is about to change, and the buffer always has room for its result. In
+releases 1.0 to 1.2 a pop takes only a slot that the conflict queue leaves idle
+and never follows a token operation; under full load a bank's buffer then runs
+dry now and then while its list holds entries, and ``rep_ready`` falls for a
+cycle when five banks are dry at once.
 Never-used entries, buffer, list, the pop in flight and the live children always
 add up to 256; FREE_COUNT reports the first four summed.
 
@@ -472,7 +478,7 @@ completions per cycle creates 0.875 children per cycle, about 0.11 per bank.
 Free-list reads are needed only for entries that found the free-handle buffer
 full when they were freed. Since frees and allocations balance in steady state
 and the buffer refills first from frees, these reads stay well under one per
-allocation, and they take only idle issue slots. Each child bank is then busy
+allocation, and each takes a slot from the token operations. Each child bank is then busy
 about 0.6 to 0.7 of its cycles, and each parent bank about 0.11. The lanes lose
 throughput only when two or more of them wait on one bank whose queue is full;
 with eight entries per queue this is rare. The workload run measures the
