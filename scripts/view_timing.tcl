@@ -175,7 +175,13 @@ if {$way eq "flat"} {
         set line [string trim $line]
         if {![string match "u_rcs/*" $line]} continue
         set pin [get_pins $line]
-        set net [get_nets -of_objects $pin]
+        set net [get_nets -quiet -of_objects $pin]
+
+        # An output that drives no net at all is unread too.
+        if {$net eq "" || $net eq "NULL"} {
+            incr dangling
+            continue
+        }
         if {[string range [get_full_name $net] 6 end] in $port_nets} {
             if {$section eq "unannotated"} { lappend missing $line } else { incr boundary }
         } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
