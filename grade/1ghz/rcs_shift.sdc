@@ -32,7 +32,7 @@ set apb [at_mean_arrival pclk]
 # Each output holds at a neighbour register clocked at the 350 ps insertion cap (205 ps at FF),
 # which needs its own hold time. The plan, The 1 GHz grade, derives these figures again from
 # this layout's mean register arrivals and the neighbour's Liberty, at least 50 ps each.
-set core_hold 73
+set core_hold 80
 set apb_hold 65
 
 # scan chains 0 to 22 on clk, chain 23 on pclk

@@ -8,6 +8,11 @@ export SHIFT_SDC_FILE = grade/1ghz/rcs_shift.sdc
 # stand in releases 1.0 to 1.2; make passes release 1.0's band report as FLOORPLAN_BANDS.
 export FLOORPLAN_BANDS
 
+# The grade's routed tree came out 12 ps under the placement estimate of its latest clk sink,
+# against the 20 ps that release 1.0's figure allows for, so its figure is 350 ps less 5 ps of
+# margin plus 12 ps.
+export CLOCK_LATEST_TARGET = clk 357 pclk 345
+
 # Each output's port buffer stays its driver: hold repair, which holds the outputs to their
 # budgets in the grade's own flow, puts its delay cells in front of the buffer.
 export KEEP_PORT_DRIVERS = 1
