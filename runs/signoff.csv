@@ -14,21 +14,21 @@ rcs,setup_slack_ns,0.120298
 rcs,synth_cells,42339
 rcs,timed_endpoints,39256
 rcs,wire_length_um,298243
-rcs_1ghz,bench_completions_per_kcycle,3998
+rcs_1ghz,bench_completions_per_kcycle,3987
 rcs_1ghz,bench_release_latency_cycles,11
-rcs_1ghz,cell_area_um2,7313.65
+rcs_1ghz,cell_area_um2,7361.82
 rcs_1ghz,core_area_um2,22881.4
 rcs_1ghz,die_area_um2,24245.7
-rcs_1ghz,excepted_endpoints,5402
+rcs_1ghz,excepted_endpoints,5404
 rcs_1ghz,exceptions,20
-rcs_1ghz,hold_slack_ns,0.009127
+rcs_1ghz,hold_slack_ns,0.009059
 rcs_1ghz,max_delays_ns,1
 rcs_1ghz,period_ns,1
-rcs_1ghz,power_mw,194.636
-rcs_1ghz,setup_slack_ns,0.078509
-rcs_1ghz,synth_cells,42965
-rcs_1ghz,timed_endpoints,40056
-rcs_1ghz,wire_length_um,311734
+rcs_1ghz,power_mw,194.983
+rcs_1ghz,setup_slack_ns,0.079557
+rcs_1ghz,synth_cells,43487
+rcs_1ghz,timed_endpoints,40057
+rcs_1ghz,wire_length_um,318749
 rcs_err_first,bench_completions_per_kcycle,3998
 rcs_err_first,bench_release_latency_cycles,11
 rcs_err_first,cell_area_um2,7238.43
