@@ -135,7 +135,7 @@ below. For the slice top it changes the following:
 - The core ports keep their share of the period, so their outside budgets
   shrink: ``cmp_`` 500 ps (was 555), ``rep_`` 400 ps (445) and ``rel_`` 450 ps
   (500), in and out. APB and scan keep 4 ns. Keep these budgets at the top.
-- Output hold budgets are 73 ps on ``clk`` and 65 ps on ``pclk`` past the mean
+- Output hold budgets are 80 ps on ``clk`` and 65 ps on ``pclk`` past the mean
   register arrival (the plan, The 1 GHz grade), in place of release 1.2's 66
   and 65 ps, since the grade's tree arrives earlier on average.
 - Crossings and the asynchronous inputs are bounded by 1,000 ps.
@@ -143,10 +143,10 @@ below. For the slice top it changes the following:
   900 MHz scaled to 1 GHz.
 
 Its clock tree is its own. The mean register arrival of ``clk`` at SS is
-301.9 ps by sign-off (301.1 ps over the flops in the port window), 7.8 ps
-earlier than release 1.2's, its latest sink 333.7 ps and its skew 23.1 ps; at
-FF the mean is 174.7 ps (sign-off, port window and clock report, run 15).
-``pclk``'s mean is 309.1 ps at SS, as in release 1.2.
+296.2 ps, 13.5 ps earlier than release 1.2's, its latest sink 332.9 ps and its
+skew 25.4 ps; at FF the mean is 172.8 ps. ``pclk``'s mean is 323.1 ps at SS,
+14 ps later than release 1.2's, and its latest sink 346.0 ps (views'
+constraints, port window and clock report, run 16).
 
 .. list-table:: Port budgets of release 1.3
    :header-rows: 1
@@ -157,21 +157,21 @@ FF the mean is 174.7 ps (sign-off, port window and clock report, run 15).
      - Output hold budget
    * - ``cmp_*`` in and out
      - 500 ps
-     - 73 ps
+     - 80 ps
    * - ``rep_*`` in and out
      - 400 ps
-     - 73 ps
+     - 80 ps
    * - ``rel_valid``, ``rel_data``, ``rel_ready``
      - 450 ps
-     - 73 ps
+     - 80 ps
    * - ``apb_*`` on ``pclk``
      - 4 ns
      - 65 ps
    * - ``scan_*`` in shift, at 10 ns
      - 4 ns
-     - 73 ps on ``clk``, 65 ps on ``pclk`` (chain 23)
+     - 80 ps on ``clk``, 65 ps on ``pclk`` (chain 23)
 
-.. list-table:: Window of neighbour arrivals each group of release 1.3 tolerates in the harness, flat block, in ps (run 15)
+.. list-table:: Window of neighbour arrivals each group of release 1.3 tolerates in the harness, flat block, in ps (run 16)
    :header-rows: 1
    :widths: 22 10 24 24 20
 
@@ -182,46 +182,47 @@ FF the mean is 174.7 ps (sign-off, port window and clock report, run 15).
      - Output hold at FF
    * - ``cmp_``
      - ``clk``
-     - 143.2 to 449.7
-     - 102.7 to 250.0
-     - 45.0
+     - 141.3 to 459.3
+     - 105.4 to 257.7
+     - 52.7
    * - ``rep_``
      - ``clk``
-     - 125.6 to 452.6
-     - 93.7 to 248.3
-     - 43.3
+     - 119.8 to 468.1
+     - 93.0 to 259.6
+     - 54.5
    * - ``rel_``
      - ``clk``
-     - 139.0 to 457.0
-     - 101.7 to 255.7
-     - 50.7
+     - 137.4 to 483.1
+     - 98.7 to 268.9
+     - 63.9
    * - ``apb_``
      - ``pclk``
-     - 160.9 to 489.4
-     - 109.0 to 267.5
-     - 62.5
+     - 175.4 to 496.7
+     - 116.4 to 271.9
+     - 66.8
    * - ``scan_`` in shift
      - ``clk``
-     - 138.4 to 471.1
-     - 99.5 to 255.6
-     - 50.6
+     - 133.9 to 483.1
+     - 100.6 to 265.8
+     - 60.8
    * - ``scan_`` in shift
      - ``pclk``
-     - 151.0 to 521.2
-     - 104.0 to 279.2
-     - 74.2
+     - 161.3 to 515.8
+     - 109.5 to 278.1
+     - 73.1
 
 Each window's lower end is set by input hold and its upper end by output hold.
 The model gives the same windows within 3 ps, but for the setup of
-``scan_in[19]`` in shift mode, which the model reads 8.4 ps kinder than the
-flat block at SS and 4.0 ps at FF; it has 9.6 ns of slack, and the cause is
-not found (README, Known limits). ``make grade-port-window``, which takes the
-neighbour's setup and hold times from its Liberty at the block's own slews,
-gives these windows at FF: ``cmp_`` 145.0 to 250.0 ps, ``rep_`` 135.7 to
-249.7 ps, ``rel_`` 143.8 to 256.1 ps and ``apb_`` 152.4 to 269.5 ps.
+``scan_in[11]`` and ``scan_in[19]`` in shift mode, which the model reads
+7.9 ps kinder than the flat block at SS and up to 4.0 ps at FF; they have
+9.6 ns of slack, and the cause is not found (README, Known limits). ``make
+grade-port-window``, which takes the neighbour's setup and hold times from its
+Liberty at the block's own slews, gives these windows at FF: ``cmp_`` 147.4 to
+258.3 ps, ``rep_`` 134.8 to 262.3 ps, ``rel_`` 140.5 to 270.1 ps and ``apb_``
+158.5 to 275.7 ps.
 
-The workload's power at 1 GHz is 194.6 mW by sign-off, against release 1.2's
-175.5 mW at 900 MHz (runs 15 and 14, typical corner):
+The workload's power at 1 GHz is 195.0 mW by sign-off, against release 1.2's
+175.5 mW at 900 MHz (runs 16 and 14, typical corner):
 
 .. list-table:: Power on the workload, typical corner, in mW
    :header-rows: 1
@@ -237,23 +238,23 @@ The workload's power at 1 GHz is 194.6 mW by sign-off, against release 1.2's
      - 1.11
    * - Cells, internal, switching and leakage
      - 15.9
-     - 17.4
-     - 1.09
+     - 17.7
+     - 1.11
    * - of which leakage
      - 2.64
-     - 2.64
+     - 2.65
      - 1.00
    * - of which the clock network
      - 3.90
-     - 4.30
-     - 1.10
+     - 4.61
+     - 1.18
    * - Total
      - 175.5
-     - 194.6
+     - 195.0
      - 1.11
 
 Dynamic power scales with the clock, and leakage stays, since the grade's
-cells are as many and as LVT as release 1.2's (0.75% SLVT). The static IR drop
+cells are about as many and as LVT as release 1.2's (2.6% SLVT). The static IR drop
 is 1.91% on VDD with 3.34 mW a macro, against 1.72% for release 1.2 and the
 specification's 2.5%.
 
@@ -294,9 +295,9 @@ more hold time at the neighbour, which comes out of the output hold slack:
 
 The worst output hold slack with a neighbour at the cap in the slice harness is
 26.1 ps at FF (APB) and 75.8 ps at SS (APB) in release 1.2 (run 14), and
-43.3 ps at FF (``rep_``) and 99.7 ps at SS (``cmp_``) in release 1.3 (run 15).
+52.7 ps at FF and 109.3 ps at SS (both ``cmp_``) in release 1.3 (run 16).
 A leaf of 160 ps at the neighbour therefore still holds every output of both
-releases, with 22 ps to spare in release 1.2 and 39 ps in release 1.3 at FF.
+releases, with 22 ps to spare in release 1.2 and 49 ps in release 1.3 at FF.
 Releases 1.0 to 1.1.1 miss output hold at such a neighbour already at 40 ps
 (section Reading the views back).
 
@@ -729,9 +730,10 @@ wires and neighbours are not known here. The SRAM macros have no layout, so the 
 cells and neither DRC nor LVS looks inside them. The drop is static, and the
 power comes from a simulation without cell delays, which leaves out glitches.
 
-For release 1.3 the same checks ran on the grade's layout (run 15), with the
-reset simulation of the routed netlist as well. Its DRC rests on sign-off's
-default draw of 52 windows. Thirteen compare points of the RTL-to-netlist
-check rest on random cycles, as in the earlier releases. One model check of
-the slice harness, the setup of ``scan_in[19]`` in shift mode, is listed
-rather than met (section Release 1.3).
+For release 1.3 the same checks ran on the grade's layout (run 16), with the
+reset simulation of the routed netlist and the workload bench at full load as
+well. Its DRC rests on sign-off's default draw of 52 windows. Twelve compare
+points of the RTL-to-netlist check rest on random cycles, as in the earlier
+releases. Two model checks of the slice harness, the setup of ``scan_in[11]``
+and ``scan_in[19]`` in shift mode, are listed rather than met (section
+Release 1.3).

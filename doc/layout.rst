@@ -576,8 +576,13 @@ without them, and the corrections add the difference by data slew in place of
 the margin (run 14). At the slow corner the functional session also writes the
 abstract LEF and replaces its obstructions by a cover of M1 to M7, open two
 track pitches round each pin, and the M8 supply straps. The target then copies
-the routed database, DEF, netlist, GDS and the constraints of both modes beside
-them. The integration notes list the views and the checks that read them back
+the routed database, DEF, netlist and GDS beside them, and ``make view-sdc``
+writes the constraints of both modes (``flow/view_sdc.tcl``). It reads the
+routed netlist at SS and FF with its SPEFs and the flow's constraints, as the
+layout does once the tree stands, and writes them again with each budget's
+clock and reference pin in place of the sign-off helper's call, and the clocks
+propagated. A second session reads the result without the helper and fails
+unless every port's setup and hold slack equals the first's. The integration notes list the views and the checks that read them back
 (``make view-timing``, ``make abstract-check``, ``make gds-abstract-check`` and
 ``make view-cases``).
 
@@ -686,13 +691,16 @@ The 1 GHz grade: release 1.3
 ----------------------------
 
 Release 1.3 is a new layout of release 1.2's RTL with ``clk`` at 1,000 ps
-(the plan, The 1 GHz grade). Every target of the table above runs for it as
-``make grade-TARGET``, as in ``make grade-place``, ``make grade-all`` or
-``make grade-signoff``, with its stages under ``build/grade/1ghz/flow/``. The
-call takes the patched RTL of release 1.1 (``build/eco/err_first/src/``),
-the grade's settings in ``grade/1ghz/settings.mk`` on top of
+(the plan, The 1 GHz grade) and one change in the child bank's issue order.
+Every target of the table above runs for it as ``make grade-TARGET``, as in
+``make grade-place``, ``make grade-all`` or ``make grade-signoff``, with its
+stages under ``build/grade/1ghz/flow/``. ``make grade-source`` copies the
+patched RTL of release 1.1 (``build/eco/err_first/src/rtl/``) to
+``build/grade/1ghz/src/`` and applies ``grade/1ghz/rtl.patch``, which lets a
+free-list read go ahead of token operations. The call takes that RTL, the
+grade's settings in ``grade/1ghz/settings.mk`` on top of
 ``flow/settings.mk``, and its constraints, design description and sign-off
-configuration (``signoff/rcs_1ghz.toml``). Beside the constraints only two
+configuration (``signoff/rcs_1ghz.toml``). Beside the constraints these
 settings differ from release 1.0's:
 
 - ``FLOORPLAN_BANDS`` names release 1.0's band report, and the floorplan takes
@@ -703,9 +711,16 @@ settings differ from release 1.0's:
 - ``NUM_CORES`` is 7, so that the grade runs beside the releases' chain on a
   machine of 15 cores in ``make signoff`` and ``make test``. The grade always
   runs on 7 threads, so that its runs repeat.
+- ``KEEP_PORT_DRIVERS`` is 1: the clock tree stage keeps every port's net and
+  each input's buffer, so that hold repair puts its delay cells in front of an
+  output's port buffer and never turns a port buffer into a delay cell.
+- ``CLOCK_LATEST_TARGET`` gives ``clk`` 357 ps in place of 365 ps. The grade's
+  routed tree came out 12 ps under the placement estimate of its latest sink,
+  not 20 ps, so that three delay buffers put the latest sink at 350.8 ps, over
+  the cap. With two it is 332.9 ps (run 16).
 
 The flow and its scripts are release 1.0's. Hold repair from the clock tree on
-holds the outputs to the grade's budgets of 73 ps on ``clk`` and 65 ps on
+holds the outputs to the grade's budgets of 80 ps on ``clk`` and 65 ps on
 ``pclk``, with the rest of hold, so the grade needs no output hold ECO. Its GDS
 draws the pin shapes as metal and its timing models correct input setup by
 the left-out arcs, as in release 1.2 (section Fill and views).

@@ -715,7 +715,9 @@ The 1 GHz grade
 Release 1.3 runs ``clk`` at 1,000 ps with release 1.2's function, pins, pin
 order and outline, so that it takes release 1.2's place in the slice. It is a
 new layout from synthesis on, of release 1.2's RTL (the frozen RTL with
-ERR_FIRST), with no RTL change. The core ports keep their share of the period:
+ERR_FIRST) with one change, which the period does not call for: a child bank's
+free-list read goes ahead of its token operations (section Child bank engine).
+The core ports keep their share of the period:
 completions 500 ps outside (50%), replication 400 ps (40%) and release 450 ps
 (45%); APB and scan keep 4 ns. Crossings and the asynchronous inputs are bounded
 by one core period, 1,000 ps.
@@ -726,12 +728,12 @@ Period budget
 At 900 MHz release 1.0 met setup at SS with about 120 ps to spare, and the
 grade takes 111 ps from every core path. The table gives each path class's worst
 setup slack at SS on the routed layouts, by the layout tool's extraction
-(``make path-budget``, run 15): what the 1,111 ps clock left in release 1.0
+(``make path-budget``, run 16): what the 1,111 ps clock left in release 1.0
 and what the 1,000 ps clock leaves in the grade. Each slack counts the 35 ps of
 setup uncertainty, the 5% derate on cells and wires and twice that on the
 macro.
 
-.. list-table:: Worst setup slack by path class at SS, in ps (run 15)
+.. list-table:: Worst setup slack by path class at SS, in ps (run 16)
    :header-rows: 1
    :widths: 28 42 15 15
 
@@ -743,51 +745,49 @@ macro.
      - The macro's 218 ps read, 239.8 ps with its 10% derate, then parity,
        the forward multiplexer and the bank's counts, 18 to 20 stages
      - 147.8
-     - 73.7
+     - 85.5
    * - Token FIFO read
      - The macro's read, token check and the lane room flag
      - 160.3
-     - 95.3
+     - 106.4
    * - Completion crossbar
      - Lane valid to a child bank's room count, 19 to 22 stages; the room
        counts back to the lanes
      - 169.9
-     - 95.6
+     - 119.2
    * - Chain crossbar
      - Child done to a parent bank's room count
      - 171.6
-     - 92.5
+     - 100.6
    * - Conflict queues
      - Inside one bank engine, the queue slots and their compare
      - 177.4
-     - 133.7
+     - 118.4
    * - ``cmp_`` inputs
      - 555 and 500 ps outside; input buffer to the staging registers
      - 118.0
-     - 76.6
+     - 78.1
    * - ``rep_`` and ``rel_ready`` inputs
      - 445 and 400 ps, 500 and 450 ps outside; a few buffers
      - 293.2
-     - 229.7
+     - 220.8
    * - Outputs
      - 555 to 445 ps and 500 to 400 ps outside; the core reset gate and, in
        the grade, the delay cells of output hold
      - 182.3
-     - 80.7
+     - 86.5
 
-The forward binds at 1,000 ps and keeps 74 ps. From the macro's clock pin the
-read and its derate take 240 ps and the logic after it 624 ps: parity, the
-forward multiplexer and the free count's update, 18 stages. The tree clocks
-the macro 33 ps after the bank's own registers, since each macro hangs on a
-leaf buffer of its own, and the path pays that too. The crossbars and the
-conflict queues keep 90 ps or more. An input's path inside the block is the
-period less its outside delay, less uncertainty and setup: 465 ps less setup
-for ``cmp_``, into the staging registers through eight stages. Each output
-keeps its outside delay against the 73 ps hold budget below, so the delay cells
-that hold repair puts in front of an output's port buffer come out of that
-output's setup slack; the outputs keep 80 ps or more. Sign-off's own
-extraction gives the grade +78.5 ps of setup slack at SS, on a ``cmp_`` input
-(run 15).
+The ``cmp_`` inputs bind at 1,000 ps and keep 78 ps, and the bank's forward
+keeps 86 ps. The forward runs from the macro's clock pin: the read and its
+derate take 240 ps, then parity, the forward multiplexer and the free count's
+update, 19 stages. The crossbars and the conflict queues keep 100 ps or more.
+An input's path inside the block is the period less its outside delay, less
+uncertainty and setup: 465 ps less setup for ``cmp_``, into the staging
+registers through seven stages. Each output keeps its outside delay against
+the 80 ps hold budget below, so the delay cells that hold repair puts in front
+of an output's port buffer come out of that output's setup slack; the outputs
+keep 86 ps or more. Sign-off's own extraction gives the grade +79.6 ps of
+setup slack at SS, on a ``cmp_`` input (run 16).
 
 SLVT cells
 ~~~~~~~~~~
@@ -795,7 +795,7 @@ SLVT cells
 Flops, clock gates, clock buffers and delay cells stay LVT. Setup repair may
 take SLVT logic cells on a path that fails, and only there, so SLVT goes where
 the table above is tight: the ``cmp_`` inputs, the crossbars' lane and room
-compares and the forward's zero detect. The grade closes with under 1% of its
+compares and the forward's zero detect. The grade closes with 2.6% of its
 cells SLVT (the README, Release 1.3), against the specification's 28%, so that
 leakage stays near release 1.2's.
 
@@ -806,9 +806,9 @@ The grade's output hold budgets follow the rule of section Port hold, from the
 grade's own mean register arrivals: the neighbour's arrival at the cap, less
 the mean, plus DFFHQNx1's hold time of 23.0 ps at SS and 14.3 ps at FF, and at
 least 50 ps. The grade's tree is a new one, whose mean arrival of ``clk`` at SS
-is 8 to 9 ps earlier than release 1.2's, so its ``clk`` budget is larger.
+is 13 ps earlier than release 1.2's, so its ``clk`` budget is larger.
 
-.. list-table:: Output hold budget of the grade by clock and corner, in ps (run 15, final layout)
+.. list-table:: Output hold budget of the grade by clock and corner, in ps (run 16)
    :header-rows: 1
    :widths: 12 10 14 22 14 16 12
 
@@ -822,38 +822,42 @@ is 8 to 9 ps earlier than release 1.2's, so its ``clk`` budget is larger.
    * - ``clk``
      - SS
      - 350
-     - 301.9 / 301.1
+     - 296.2 / 296.2
      - 23.0
-     - 71.1 / 71.9
-     - 73
+     - 76.8 / 76.8
+     - 80
    * - ``clk``
      - FF
      - 205
-     - 174.7 / 173.8
+     - 172.8 / 172.8
      - 14.3
-     - 44.6 / 45.5
+     - 46.5 / 46.5
      - 50
    * - ``pclk``
      - SS
      - 350
-     - 309.1 / 310.0
+     - 323.1 / 323.2
      - 23.0
-     - 63.9 / 63.0
+     - 49.9 / 49.8
      - 65
    * - ``pclk``
      - FF
      - 205
-     - 172.8 / 173.1
+     - 180.3 / 180.3
      - 14.3
-     - 46.5 / 46.2
+     - 39.0 / 39.0
      - 50
 
-The budgets were set on the grade's first layout, whose ``clk`` mean at SS was
-300.7 / 300.6 ps and gave 72.3 / 72.4 ps, hence 73 ps; the final layout's
-tree is the same, and its means, which the routing moves by about 1 ps, give
-less.
+The first column of means is the layout's own session with SS and FF loaded,
+which writes the views' constraints; the second is the port window's, over the
+flops. The ``clk`` budget keeps 3 ps above the sum, for the ps or so that
+routing moves the mean. ``pclk`` keeps release 1.2's 65 ps. The first layout
+of run 16 took three delay buffers at the ``clk`` pin and put the latest sink
+over the 350 ps cap; with two (the layout guide, The 1 GHz grade) the ``clk``
+mean at SS moved from 312.9 to 296.2 ps, and the budget from the 73 ps of run
+15 to 80 ps.
 
-Every output on ``clk`` has ``-min -73`` and every output on ``pclk``
+Every output on ``clk`` has ``-min -80`` and every output on ``pclk``
 ``-min -65``, in the grade's constraints in ``grade/1ghz/``. Unlike release 1.2,
 the grade's flow repairs output hold itself, with the rest of hold, from the
 clock tree on.

@@ -247,3 +247,21 @@ typical-only Liberty and are estimates.
      - 0
      - 7,314
      - Run 15: release 1.3, the 1 GHz grade
+   * - 16a, release 1.3, child bank reads ahead of tokens, three clk delay buffers
+     - sign-off timing; clock report failed (latest ``clk`` sink 350.8 ps)
+     - +56.4
+     - 0
+     - +9.0
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - Run 16: rep_ready at full load, and constraints that stand alone
+   * - 16, release 1.3, two clk delay buffers, ``clk`` hold budget 80 ps
+     - sign-off with ``--record`` of the moved figures; whole sign-off in ``make signoff``
+     - +79.6
+     - 0
+     - +9.1
+     - 3 (global route)
+     - 0 (router)
+     - 7,362
+     - Run 16: rep_ready at full load, and constraints that stand alone
