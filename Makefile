@@ -266,7 +266,8 @@ signoff: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 	{ $(GRADE_MAKE) all > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & grade=$$!; \
 	    $(MAKE) --no-print-directory all eco-all hold-all; status=$$?; wait $$grade; \
 	    if [ "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 ]; then \
-	        { $(GRADE_MAKE) release-signoff >> $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
+	        { $(MAKE) --no-print-directory grade-signoff >> $(GRADE_SIGNOFF_LOG) 2>&1; \
+	          echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
 	    fi; \
 	    if [ $$status = 0 ]; then \
 	        $(call chain_part,release-signoff) & first=$$!; \
@@ -288,11 +289,15 @@ signoff: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 # one layout's sign-off and the project's own checks on it
 release-signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR); status=$$?; \
-	    for check in $(OWN_CHECKS); do \
-	        listed=; case $$check in port-window|view-timing) listed="$(HOLD_WINDOW_ARGS)";; esac; \
-	        $(MAKE) --no-print-directory $$check $$listed || status=1; \
-	    done; \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    exit $$status
+
+.PHONY: own-checks
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    listed=; case $$check in port-window|view-timing) listed="$(HOLD_WINDOW_ARGS)";; esac; \
+	    $(MAKE) --no-print-directory $$check $$listed || status=1; \
+	done; exit $$status
 
 # sign-off's timing checks alone, between layouts
 signoff-timing: gds
@@ -756,8 +761,14 @@ rep-ready-bench: grade-source
 	        || { echo "rep_ready bench, seed $$seed: failed ($$dir/sim.log)"; grep "^FAIL" $$dir/sim.log; status=1; }; \
 	done; exit $$status
 
+# The grade's sign-off runs from this make, not from the grade's own call, whose settings would
+# reach the make commands of its fault through the environment; the project's checks on the
+# grade then run in the grade's call.
+GRADE_SIGNOFF_JOBS = 7
 grade-signoff: grade-source $(FLOW_DIR)/floorplan.odb hold-route
-	$(GRADE_MAKE) release-signoff
+	$(GRADE_MAKE) all
+	signoff run signoff/rcs_$(GRADE_NAME).toml -j $(GRADE_SIGNOFF_JOBS) --out $(BUILD)/signoff/$(GRADE_NAME); \
+	    status=$$?; $(GRADE_MAKE) own-checks || status=1; exit $$status
 
 grade-%: grade-source $(FLOW_DIR)/floorplan.odb
 	$(GRADE_MAKE) $*
