@@ -149,3 +149,55 @@ Figures of the final layout
 had moved (size, placement, slack, routing, bench, exceptions, constrained and
 power) wrote the grade's rows of ``runs/signoff.csv`` (commit 1e9f86a): the
 wire length had grown by 2.2%, over the record check's 2%.
+
+Clean build and release run
+---------------------------
+
+The first ``make signoff`` from a clean checkout, of commit 1e9f86a, failed in
+the grade's part alone, on its fault: the grade's sign-off ran inside the
+grade's own make call, whose settings reached the fault's make commands
+through the environment, so that ``make rep-ready-bench`` had no rule:
+
+.. code-block:: text
+
+   ERROR faults       0 of 1 items passed, 0 s
+           error rep_ready_token_first: the command fails without the fault: make[2]: *** No rule to make target 'rep-ready-bench'.  Stop.
+   SIGNOFF FAIL rcs_1ghz (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+Every other check of the grade passed there, and release 1.0's part passed;
+the run was stopped. Commit 2b370a3 runs the grade's sign-off from the
+top-level make. ``make signoff`` then ran from a clean checkout of commit
+2b370a3, in an empty build folder and with an empty home folder, without a
+stop, in 1 h 59 min, and exited 0. It built all four layouts, each final DEF identical to the working
+build's, and every part passed:
+
+.. code-block:: text
+
+   release-signoff: SIGNOFF PASS rcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   eco-signoff:     SIGNOFF PASS rcs_err_first: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   hold-signoff:    SIGNOFF PASS rcs_port_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   grade-signoff:   SIGNOFF PASS rcs_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+
+The project's scripts and view checks passed on all four layouts. On the
+grade's:
+
+.. code-block:: text
+
+   output_hold/func/SS    0.12998 ns (at least 0), u_cmp_group_1/credit_q[3]$_SDFF_PP0_/QN to cmp_credit[7]
+   output_hold/func/FF    0.02673 ns (at least 0), u_rep_intake/handles_q[23]$_SDFF_PP0_/QN to rep_handles[23]
+   output_hold/shift/SS   0.14497 ns (at least 0), u_cmp_group_3/st_data[423]$_SDFFE_PP0P_/QN to scan_out[6]
+   output_hold/shift/FF   0.032661 ns (at least 0), u_cmp_group_3/st_data[423]$_SDFFE_PP0P_/QN to scan_out[6]
+   ir drop/VDD            1.9107 % (at most 2.5), 13.4 mV at u_parent_bank_2/u_sram/u_macro (85.018, 75.264)
+   ir drop/VSS            1.5024 % (at most 2.5), 10.5 mV at u_parent_bank_3/u_sram/u_macro (85.018, 25.2)
+   mutants all            93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   mutants control        100 % (at least 70), 20 of 20 caught
+   coverage lines         99.463 % (at least 90), 741 of 745 covered
+   coverage branches      99.342 % (at least 90), 302 of 304 covered
+
+``signoff run signoff/rcs_1ghz.toml --release`` then ran in the same checkout
+and build, beside release 1.2's part, and passed:
+``SIGNOFF PASS rcs_1ghz: 31 passed; not applicable: antenna, rebuilt, levels``.
+Its bench, coverage and mutants count the locked testbench alone, as a release
+run does; the survivors are mutants 8 and 14, as in release 1.2. Its DRC deck
+judged 52 of the die's 260 windows, the default draw; no other draw was made
+on the grade's GDS.

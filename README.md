@@ -18,6 +18,12 @@ release 1.2, which holds every output at the neighbours' registers, is the one
 to integrate at 900 MHz (section Release 1.2). Release 1.3 is its 1 GHz grade,
 a new layout in the same outline and pins (section Release 1.3).
 
+Releases 1.0 to 1.2 do not keep `rep_ready` high at full load, as the interface
+requires: with every port sending, it falls for one or two cycles at 1 to 18
+edges in 100,000 (Known limits). Release 1.3 mends this in its RTL, and is the
+only release that carries the mend. The hand-off constraints of every release,
+as `make signoff` builds them, read without the sign-off tool.
+
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Setup at SS, 0.63 V, 100 C, 1,111 ps, 5% OCV | slack at least 0 | +120.3 ps | sign-off, run 08 |
@@ -153,7 +159,8 @@ changed nets; no cell of release 1.1 moves (see the layout guide, Output hold
 ECO). Its sign-off configuration is `signoff/rcs_port_hold.toml`, with its
 constraints in `eco/port_hold/`, a `[frozen]` table against release 1.1's
 layout and the ECO's goals. RTL, pins, pin order, outline, placement, clock
-tree and input budgets are release 1.1's.
+tree and input budgets are release 1.1's, so it does not carry release 1.3's
+mend of `rep_ready` at full load (Known limits).
 
 Its views also mend two faults that reading back release 1.1.1 found: every
 pin of the abstract now has drawn metal under it in the GDS, the 25 unread
@@ -186,57 +193,68 @@ passed on the same layout (run 14). Nothing is pending in signoff/pending.
 
 ## Release 1.3
 
-Release 1.3 is the 1 GHz grade of release 1.2: the same function (the frozen
-RTL with ERR_FIRST), ports, pins, pin order and outline, with the core clock at
-1,000 ps, so that it drops into release 1.2's place in the slice. It is a new
-layout from synthesis to GDS, `make grade-all`, under `build/grade/1ghz/`, with
-release 1.0's floorplan bands, macro places and power grid (see the layout
-guide, The 1 GHz grade: release 1.3). Its sign-off configuration is
-`signoff/rcs_1ghz.toml`, with its constraints, settings and design description
-in `grade/1ghz/`, and a `[frozen]` table that holds release 1.2's ports, pins,
-pin order and outline. No RTL change was needed: the plan (The 1 GHz grade)
-gives the period budget of the worst paths, and the flow closes them with
-under 1% SLVT cells. Its flow holds every output at the neighbours' registers
-itself, with budgets of 73 ps on `clk` and 65 ps on `pclk` derived from its own
-clock tree.
+Release 1.3 is the 1 GHz grade of release 1.2: the same ports, pins, pin order
+and outline, with the core clock at 1,000 ps, so that it drops into release
+1.2's place in the slice. Its RTL is release 1.2's (the frozen RTL with
+ERR_FIRST) with one change, `grade/1ghz/rtl.patch`: a child bank's free-list
+read goes ahead of its token operations, so that `rep_ready` stays high at full
+load (run 16). It is a new layout from synthesis to GDS, `make grade-all`, under
+`build/grade/1ghz/`, with release 1.0's floorplan bands, macro places and power
+grid (see the layout guide, The 1 GHz grade: release 1.3). Its sign-off
+configuration is `signoff/rcs_1ghz.toml`, with its constraints, settings and
+design description in `grade/1ghz/`, a `[frozen]` table that holds release
+1.2's ports, pins, pin order and outline, the workload bench at full load as an
+extra bench, and a fault that puts release 1.2's issue order back and must make
+that bench fail. The plan (The 1 GHz grade) gives the period budget of the
+worst paths. Its flow holds every output at the neighbours' registers itself,
+with budgets of 80 ps on `clk` and 65 ps on `pclk` derived from its own clock
+tree.
 
 <img src="doc/images/rcs_1ghz_routed.png" width="300" alt="Routed layout of rcs, release 1.3">
 
-| Target | Limit | Release 1.3, 1 GHz (run 15) | Release 1.2, 900 MHz (run 14) |
+| Target | Limit | Release 1.3, 1 GHz (run 16) | Release 1.2, 900 MHz (run 14) |
 | --- | --- | --- | --- |
-| Setup at SS, `func`, with 5% OCV and 35 ps uncertainty | slack at least 0 | +78.5 ps at 1,000 ps | +116.5 ps at 1,111 ps |
+| Setup at SS, `func`, with 5% OCV and 35 ps uncertainty | slack at least 0 | +79.6 ps at 1,000 ps | +116.5 ps at 1,111 ps |
 | Hold at FF and SS, inside the block | slack at least 0 | +9.1 ps | +4.5 ps |
-| Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -73 ps (`clk`), -65 ps (`pclk`); +121.1 ps at SS, +23.1 ps at FF | `-min` -66 ps, -65 ps; +93.4 ps, +12.5 ps |
-| Outputs at a real neighbour register at 350 ps (SS) and 205 ps (FF), slice harness | slack at least 0 | +43.3 ps worst (`rep_` at FF) | +26.1 ps worst (APB at FF) |
+| Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -80 ps (`clk`), -65 ps (`pclk`); +130.0 ps at SS, +26.7 ps at FF | `-min` -66 ps, -65 ps; +93.4 ps, +12.5 ps |
+| Outputs at a real neighbour register at 350 ps (SS) and 205 ps (FF), slice harness | slack at least 0 | +52.7 ps worst (`cmp_` at FF) | +26.1 ps worst (APB at FF) |
+| `rep_ready` high at full load, uniform handles, no release backpressure | every edge | every edge of 100,000, seeds 1 to 100 | low at 1 to 18 edges on 98 of 100 seeds |
 | Core port budgets outside | 500, 400, 450 ps (`cmp_`, `rep_`, `rel_`) | met | 555, 445, 500 ps |
-| Clock insertion delay | at most 350 ps | 333.7 ps (`clk`), 332.1 ps (`pclk`) at SS | 345.0 ps, 331.2 ps |
-| Clock skew | at most 80 ps | 23.1 ps at SS | 21.5 ps |
-| Hold buffers | under 10% of cell area | 3.8% (279 um2) | 3.8% (276 um2) |
-| SLVT share of cells | at most 28% | 0.75% (377 of 50,172) | 1.1% (568 of 49,946) |
+| Clock insertion delay | at most 350 ps | 332.9 ps (`clk`), 346.0 ps (`pclk`) at SS | 345.0 ps, 331.2 ps |
+| Clock skew | at most 80 ps | 25.4 ps at SS | 21.5 ps |
+| Hold buffers | under 10% of cell area | 3.9% (285 um2) | 3.8% (276 um2) |
+| SLVT share of cells | at most 28% | 2.6% (1,299 of 50,863) | 1.1% (568 of 49,946) |
 | Static IR drop per rail | at most 2.5%, 3.34 mW a macro (3 mW at 900 MHz) | 1.91% VDD, 1.50% VSS (estimate) | 1.72% VDD (estimate) |
 | Signals on M7 and below | met | met | met |
 | Outline, pins and pin order of release 1.2 | unchanged | unchanged (sign-off `[frozen]`) | |
 | Scan chains | at most 500 flops | 24 chains, 370 at most | 24 chains, 409 at most |
-| Clock gating in every bank engine | 16 gates | 16 gates (RTL of release 1.2) | 16 gates |
-| Sustained completions per 1,000 cycles | at least 3,500 | 3,998 | 3,998 |
+| Clock gating in every bank engine | 16 gates | 16 gates | 16 gates |
+| Sustained completions per 1,000 cycles | at least 3,500 | 3,987 | 3,998 |
 | Completion to release, uncontended | at most 14 cycles | 11 | 11 |
-| Workload power, typical corner | | 194.6 mW (177.2 mW in the macros, estimate) | 175.5 mW (159.6 mW) |
+| Workload power, typical corner | | 195.0 mW (estimate) | 175.5 mW |
 | Router and deck violations | none | 0 | 0 |
 
-Release 1.3 is signed off. `signoff run signoff/rcs_1ghz.toml --record` gave
-SIGNOFF PASS on the grade's layout (run 15, flow of commit e6752e0, figures
-recorded in commit 51ceec5). From a clean checkout of commit 8a72ded, with an
+Release 1.3 is signed off. From a clean checkout of commit 2b370a3, with an
 empty build folder and an empty home folder, `make signoff` built all four
-layouts, each identical to run 15's; the grade's sign-off then stopped at its
-`[frozen]` check, which it had reached before release 1.2's layout stood
-(mended in commit 26bd0b6). In the same build at commit 26bd0b6, each part of
-`make signoff` ran to its end: `make grade-signoff` (72.5 min), release 1.0's
-and release 1.1's parts, and `make hold-signoff`, started by hand ahead of its
-turn. Each sign-off gave SIGNOFF PASS, for `signoff/rcs.toml`, `signoff/rcs_err_first.toml`, `signoff/rcs_port_hold.toml` and `signoff/rcs_1ghz.toml`, and every project script and view check passed on the four layouts (releases 1.0 to 1.1.1 list their known hold misses). `signoff run signoff/rcs_1ghz.toml --release`, on the same layout with the files of commit 26bd0b6, had passed 18 checks and not ended when this was written, so the release run is open. Nothing is pending in signoff/pending; the slice
-harness lists one model miss (Known limits).
+layouts and gave SIGNOFF PASS for `signoff/rcs.toml`, `signoff/rcs_err_first.toml`,
+`signoff/rcs_port_hold.toml` and `signoff/rcs_1ghz.toml`, and every project
+script and view check passed on the four layouts (releases 1.0 to 1.1.1 list
+their known hold misses, the grade its two model misses). `signoff run
+signoff/rcs_1ghz.toml --release` then passed on the same layout and files, 31
+checks, with the bench, coverage and mutants of the locked testbench alone
+(run 16). Nothing is pending in signoff/pending.
 
 ## Known limits
 
+- Releases 1.0 to 1.2 let `rep_ready` fall at full load. With the README's
+  workload (four owed ports a child, all sixteen ports sending whenever they
+  hold a credit, about 1,100 children live, `rel_ready` high) it was low at 1
+  to 18 of 100,000 sampled edges on 98 of 100 seeds, for one or two cycles at a
+  time, while every bank held free entries on its list. Their child banks read
+  the free list only in a cycle that no token operation wants and never right
+  after one, so a bank busy with tokens runs its free-handle buffer dry. Ingress
+  then waits a cycle; no request, token or release is lost. Release 1.3 mends
+  it (run 16); these releases keep their layouts and are not mended.
 - Two mutants survive within the bars (run 08, 28 of 30 and 20 of 20 caught).
   Mutant 8 changes the completion crossbar's room compare for child bank 6, so
   that a lane waits one cycle more. It changes only the order between ports in
@@ -340,15 +358,18 @@ Release 1.2 adds these:
 
 Release 1.3 adds these:
 
-- The setup of `scan_in[19]` in shift mode reads 8.4 ps kinder in the timing
-  model than in the flat block at SS, and 4.0 ps at FF, over the slice
-  harness's tolerance of 3 ps. Its path is an input buffer and two delay cells
-  to a scan input, with 9.6 ns of slack; the cause was not found, and
-  `grade/1ghz/view_timing_known.txt` lists it. Every other port of both modes
-  is within 3 ps.
-- The models' input setup corrections read up to 5.2 ps harsher than the flat
-  block (shift mode at SS, `cmp_valid`), where the model writer counted part of
-  the left-out full adder arcs' delay already.
+- The setup of `scan_in[11]` and `scan_in[19]` in shift mode reads 7.9 ps
+  kinder in the timing model than in the flat block at SS, and up to 4.0 ps at
+  FF, over the slice harness's tolerance of 3 ps. Each path is an input buffer
+  and two delay cells to a scan input, with 9.6 ns of slack; the cause was not
+  found, and `grade/1ghz/view_timing_known.txt` lists both (run 16). Every
+  other port of both modes is within 3 ps.
+- The models' input setup corrections read up to 12.3 ps harsher than the flat
+  block (shift mode at SS, `cmp_valid[0]`), where the model writer counted part
+  of the left-out full adder arcs' delay already (run 16).
+- The grade's clock tree figure, 357 ps, rests on its routed tree coming out
+  12 ps under the placement estimate of the latest sink. Three delay buffers
+  put that sink at 350.8 ps, over the cap; with two it is 332.9 ps (run 16).
 - The output hold budgets rest on neighbour clock transitions up to 40 ps at
   the leaf, as in release 1.2; the integration notes give the margin lost at
   80 and 160 ps.
@@ -370,8 +391,9 @@ The test command is `make test`. It runs sign-off's lock, design, bench,
 coverage and mutant checks, the bench on the patched RTL of release 1.1, the
 flow through placement with the floorplan and scan check,
 equivalence of the placed netlist with the RTL, and sign-off's early checks on
-the placed layout; and beside these the 1 GHz grade through placement with its
-floorplan and scan check, equivalence and early checks.
+the placed layout, and the workload bench at full load on the grade's RTL;
+and beside these the 1 GHz grade through placement with its floorplan and scan
+check, equivalence and early checks.
 
 | Command | Result |
 | --- | --- |
@@ -379,6 +401,7 @@ floorplan and scan check, equivalence and early checks.
 | `make place` | Synthesis, floorplan, grid, scan and placement under `build/flow/` |
 | `make all` | Every stage to the routed, filled GDS and the hand-off views |
 | `make views` | LEF, Liberty of both modes and SPEF at SS and FF, netlist, DEF, GDS and SDC under `build/flow/views/` |
+| `make view-sdc` | The views' constraints of both modes with every port budget's reference pin written out, read back without the sign-off tool (run by `make views`) |
 | `make view-timing` | The timing models against the flat block with its SPEF in a slice harness, both modes at SS and FF |
 | `make abstract-check`, `make gds-abstract-check`, `make view-cases` | The abstract and the GDS read back, and the bad views that the view checks must refuse |
 | `make signoff` | Every layout, the whole sign-off run and the project's own scripts, for release 1.0, the ECOs of releases 1.1 and 1.2 and, beside them, the 1 GHz grade |
@@ -391,6 +414,7 @@ floorplan and scan check, equivalence and early checks.
 | `make hold-signoff` | The output hold ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
 | `make grade-place`, `make grade-all`, `make grade-TARGET` | Any target above for the 1 GHz grade, release 1.3, under `build/grade/1ghz/` |
 | `make grade-signoff` | The grade's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
+| `make grade-source`, `make rep-ready-bench` | The grade's RTL under `build/grade/1ghz/src/`, and the workload bench at full load on it |
 | `make path-budget` | The worst setup path of each path class at SS on the routed layout |
 
 ## Documents
