@@ -554,9 +554,10 @@ forgets every child and parent:
   that the scoreboard held.
 
 ``presetn`` resets the APB side alone. It is synchronized to ``pclk`` by two
-registers, and the APB side is in reset from the second ``pclk`` edge after
-``presetn`` falls to the second edge after it rises. While it is in reset,
-``apb_pready`` is low, an access in progress is dropped, and the core goes on.
+registers, and the APB side is in reset from the third ``pclk`` edge after
+``presetn`` falls to the second edge after it rises. An access can still end at
+the edge at which it enters reset. While it is in reset, ``apb_pready`` is low,
+an access in progress is dropped, and the core goes on.
 If the core had already started that access, its effect stands. The first access
 after ``presetn`` rises is served normally.
 
