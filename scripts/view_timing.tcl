@@ -196,12 +196,23 @@ if {$way eq "flat"} {
     }
 }
 
-# clocks of the block and of its neighbours
-set period [expr {$mode eq "func" ? 1111 : 10000}]
-create_clock -name clk -period $period [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
-create_clock -name outside_clk -period $period [get_ports outside_clk]
-create_clock -name outside_pclk -period 10000 [get_ports outside_pclk]
+# clocks of the block and of its neighbours, at the periods of the views' constraints of this mode
+set sdc_file $views/rcs_$mode.sdc
+if {![file readable $sdc_file]} { fail views "$sdc_file is missing" }
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+foreach clock {clk pclk} {
+    if {![regexp "\ncreate_clock -name $clock -period (\\S+) " "\n$sdc_text" -> value] || ![string is double -strict $value]} {
+        fail views "$sdc_file gives no period for $clock"
+    }
+    set period($clock) $value
+}
+puts "view timing: clk at $period(clk) ps and pclk at $period(pclk) ps, from $sdc_file"
+create_clock -name clk -period $period(clk) [get_ports clk]
+create_clock -name pclk -period $period(pclk) [get_ports pclk]
+create_clock -name outside_clk -period $period(clk) [get_ports outside_clk]
+create_clock -name outside_pclk -period $period(pclk) [get_ports outside_pclk]
 set_propagated_clock [get_clocks {clk pclk}]
 set_clock_latency -source $neighbour [get_clocks {outside_clk outside_pclk}]
 set_clock_uncertainty -setup 35 [all_clocks]
