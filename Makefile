@@ -52,6 +52,13 @@ ECO_VARS = $(DETAIL_ROUTE_VARS) ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 FINAL_VARS = FILL_CELLS TAP_CELL_NAME
 POST_TREE_FILES = flow/corners.tcl $(SHIFT_SDC_FILE)
 
+# A flow folder that holds a copied routed layout (release 1.4) names its files in COPIED_LAYOUT.
+# Its make calls pass them on as files not to remake, since make does not pass -o to the calls
+# below it, and synthesis or a stage that is still asked for there stops.
+COPIED_LAYOUT ?=
+KEEP_COPIED = $(addprefix -o $(FLOW_DIR)/,$(COPIED_LAYOUT))
+no_copied_stage = $(if $(COPIED_LAYOUT),@echo "failed: $(1) does not run in $(FLOW_DIR) since it holds a copied layout"; exit 1)
+
 # synthesis
 synth: $(NETLIST)
 
@@ -60,6 +67,7 @@ $(STAMPS)/synth.sum: FORCE
 	    $(call values,DESIGN_NAME LIB_FILES TECH_LEF SC_LEF MACRO_LEF DONT_USE_CELLS NUM_CORES SYNTH_VERSION)
 
 $(NETLIST): $(STAMPS)/synth.sum
+	$(call no_copied_stage,synthesis)
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/results.txt
@@ -70,6 +78,7 @@ $(STAMPS)/$(1).sum: FORCE $(2)
 	@$$(STAMP) $$@ flow/$(1).tcl $(COMMON_FILES) $(2) -- $$(call values,$(COMMON_VARS) $(4))
 
 $(3): $(STAMPS)/$(1).sum
+	$$(call no_copied_stage,the stage $(1))
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$$(call layout,$(1))
 endef
@@ -171,7 +180,7 @@ VIEW_SESSIONS = func:slow shift:slow func:fast shift:fast
 MODEL_SETUP_MARGIN = 12
 MODEL_SETUP_ARCS = 0
 $(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum $(FLOW_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	for session in $(VIEW_SESSIONS); do \
 	    mode=$${session%%:*}; corner=$${session#*:}; log=$(FLOW_DIR)/logs/views_$${mode}_$$corner.log; \
 	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SETUP_ARCS=$(MODEL_SETUP_ARCS) \
@@ -184,7 +193,7 @@ $(VIEWS_DIR)/rcs.lef: $(STAMPS)/views.sum $(FLOW_DIR)/final.gds
 	done
 	cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEWS_DIR)/
 	rm -f $(VIEWS_DIR)/rcs_*_undriven.sdc
-	$(MAKE) --no-print-directory view-sdc
+	$(MAKE) --no-print-directory view-sdc $(KEEP_COPIED)
 	@ls $(VIEWS_DIR)
 
 # The views' constraints of each mode, with each port budget's clock and reference pin written
@@ -236,54 +245,45 @@ view-timing:
 # every stage from the RTL to the GDS, the hand-off views and the picture of the routed layout
 all: gds views routed-picture
 
-# The whole sign-off, then the project's own checks, for release 1.0 and the ECOs that make
-# releases 1.1 and 1.2, and beside that chain for the 1 GHz grade, release 1.3. Every check
-# runs, and the target fails if any of them failed. The grade's output is kept in its own log
-# and shown once all have ended.
+# The whole sign-off, then the project's own checks, for release 1.0, for the 1 GHz grade
+# (release 1.3) and for the grade's layout at 900 MHz (release 1.4). Every check runs, and the
+# target fails if any of them failed. The ECOs that make releases 1.1 and 1.2 (eco-signoff and
+# hold-signoff below) are outside it, since releases 1.3 and 1.4 need neither.
 SIGNOFF_DIR ?= $(BUILD)/signoff/full
 TIMING_DIR ?= $(BUILD)/signoff/timing
 OWN_CHECKS ?= flow-check flow-check-cases clock-report port-window vt-mix report-cases scan-shift scan-shift-routed \
               scan-shift-cases reset-sim reset-sim-cases view-timing abstract-check gds-abstract-check view-cases
 # Releases 1.0 and 1.1 miss output hold at the neighbours' figure once the neighbour's own hold
 # time counts (the integration notes, Reading the views back), so their port window and view
-# timing list the misses rather than fail. Releases 1.2 and 1.3 enforce both.
+# timing list the misses rather than fail. Releases 1.2 to 1.4 enforce both.
 LISTED_HOLD_MISS = PORT_WINDOW_CHECK=listed VIEW_TIMING_WINDOW_CHECK=listed
 HOLD_WINDOW_ARGS ?= $(LISTED_HOLD_MISS)
 
-# The layouts of releases 1.0 to 1.2 are built one after the other, since each ECO starts from
-# the layout before it, and the grade's beside them. The grade's sign-off waits for release
-# 1.2's layout, which its [frozen] table reads. The releases' sign-offs then run two at a time
-# beside the grade's, each on SIGNOFF_JOBS, since four at once outgrew the machine's 48 GB:
-# release 1.0's and release 1.1's, then release 1.2's once release 1.0's has ended. Each part's
-# output is kept in its own log and shown in order.
+# Release 1.0's layout and the grade's are built side by side. The three sign-offs then run side
+# by side, release 1.0's and release 1.4's on four threads and the grade's on seven, since the
+# grade's [frozen] table reads release 1.0's layout; four at once outgrew the machine's 48 GB.
+# Each part's output is kept in its own log and shown in order once all have ended.
 SIGNOFF_JOBS ?= $(NUM_CORES)
-CHAIN_SIGNOFF_JOBS = 4
-CHAIN_PARTS = release-signoff eco-signoff hold-signoff
-chain_part = { $(MAKE) --no-print-directory $(1) SIGNOFF_JOBS=$(CHAIN_SIGNOFF_JOBS) > $(BUILD)/signoff/$(1).log 2>&1; \
-    echo $$? > $(BUILD)/signoff/$(1).log.status; }
+SIGNOFF_PARTS = release-signoff grade-signoff at900-signoff
+signoff_log = $(BUILD)/signoff/$(1).log
+signoff_part = { $(MAKE) --no-print-directory $(1) $(2) > $(call signoff_log,$(1)) 2>&1; \
+    echo $$? > $(call signoff_log,$(1)).status; }
 signoff: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
-	{ $(GRADE_MAKE) all > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & grade=$$!; \
-	    $(MAKE) --no-print-directory all eco-all hold-all; status=$$?; wait $$grade; \
-	    if [ "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 ]; then \
-	        { $(MAKE) --no-print-directory grade-signoff >> $(GRADE_SIGNOFF_LOG) 2>&1; \
-	          echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
-	    fi; \
+	{ $(GRADE_MAKE) all > $(call signoff_log,grade-layout) 2>&1; echo $$? > $(call signoff_log,grade-layout).status; } & \
+	    $(MAKE) --no-print-directory all; status=$$?; wait; \
+	    echo "the grade's layout ($(call signoff_log,grade-layout)):"; tail -3 $(call signoff_log,grade-layout); \
+	    test "$$(cat $(call signoff_log,grade-layout).status)" = 0 || { echo "failed: the grade's layout"; status=1; }; \
 	    if [ $$status = 0 ]; then \
-	        $(call chain_part,release-signoff) & first=$$!; \
-	        $(call chain_part,eco-signoff) & second=$$!; \
-	        wait $$first; $(call chain_part,hold-signoff) & third=$$!; \
-	        wait $$second; wait $$third; \
-	    fi; \
-	    wait; \
-	    if [ $$status = 0 ]; then \
-	        for part in $(CHAIN_PARTS); do \
+	        $(call signoff_part,release-signoff,SIGNOFF_JOBS=4) & \
+	        $(call signoff_part,grade-signoff) & \
+	        $(call signoff_part,at900-signoff) & \
+	        wait; \
+	        for part in $(SIGNOFF_PARTS); do \
 	            echo "$$part ($(BUILD)/signoff/$$part.log):"; cat $(BUILD)/signoff/$$part.log; \
 	            test "$$(cat $(BUILD)/signoff/$$part.log.status)" = 0 || { echo "failed: $$part"; status=1; }; \
 	        done; \
 	    fi; \
-	    echo "release 1.3, the 1 GHz grade ($(GRADE_SIGNOFF_LOG)):"; cat $(GRADE_SIGNOFF_LOG); \
-	    test "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
 	    exit $$status
 
 # one layout's sign-off and the project's own checks on it
@@ -296,7 +296,7 @@ release-signoff: all
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	    listed=; case $$check in port-window|view-timing) listed="$(HOLD_WINDOW_ARGS)";; esac; \
-	    $(MAKE) --no-print-directory $$check $$listed || status=1; \
+	    $(MAKE) --no-print-directory $$check $$listed $(KEEP_COPIED) || status=1; \
 	done; exit $$status
 
 # sign-off's timing checks alone, between layouts
@@ -349,19 +349,20 @@ SIGNOFF_SOURCE_DIR ?= $(BUILD)/signoff/source
 signoff-source:
 	signoff run signoff/rcs.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_SOURCE_DIR)
 
-# The test command: sign-off's source checks, the bench on the patched RTL, the flow through
-# placement with its checks, equivalence of the placed netlist, sign-off's early checks on it and
-# the workload bench on the grade's RTL; and beside these the 1 GHz grade through placement with the same checks, whose output is
-# kept in its own log and shown once both have ended.
+# The test command: sign-off's source checks of release 1.0, the flow through placement with its
+# checks, equivalence of the placed netlist and sign-off's early checks on it; sign-off's design
+# and bench checks on the RTL of releases 1.3 and 1.4, and the workload bench on it; and beside
+# these the 1 GHz grade through placement with the same checks, whose output is kept in its own
+# log and shown once both have ended.
 test: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
 	{ $(GRADE_MAKE) ci-flow flow-check equivalence early > $(GRADE_TEST_LOG) 2>&1; echo $$? > $(GRADE_TEST_LOG).status; } & \
-	    $(MAKE) --no-print-directory release-test rep-ready-bench; status=$$?; \
+	    $(MAKE) --no-print-directory release-test grade-bench rep-ready-bench; status=$$?; \
 	    wait; echo "release 1.3, the 1 GHz grade ($(GRADE_TEST_LOG)):"; cat $(GRADE_TEST_LOG); \
 	    test "$$(cat $(GRADE_TEST_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
 	    exit $$status
 
-release-test: signoff-source eco-bench ci-flow flow-check flow-check-cases equivalence early
+release-test: signoff-source ci-flow flow-check flow-check-cases equivalence early
 
 # any layout script in the flow's environment, as in: make tcl SCRIPT=flow/extra.tcl
 tcl:
@@ -446,7 +447,9 @@ reset-sim-cases:
 
 # ----------------------------------------------------------------------------------------------
 # ECO err_first: the ERR_FIRST register on the routed layout of release 1.0, which gives release
-# 1.1. The frozen RTL and testbench stay as they are; the patches apply to a copy.
+# 1.1. The frozen RTL and testbench stay as they are; the patches apply to a copy. The patched
+# sources are the start of the RTL of releases 1.3 and 1.4; the ECO's layout and sign-off are
+# outside make signoff and make test.
 
 .PHONY: eco-source eco-synth
 
@@ -586,6 +589,7 @@ eco-bench: eco-source
 # ECO port_hold: delay cells in front of the output port buffers of release 1.1's routed layout,
 # so that every output holds at the neighbours' registers, which gives release 1.2. Its
 # constraints are release 1.1's with the output hold budgets that the plan derives (Port hold).
+# It is outside make signoff and make test.
 
 .PHONY: hold-route hold-gds hold-views hold-picture hold-all hold-signoff hold-clock-report hold-port-window \
         hold-vt-mix hold-scan-shift hold-reset-sim hold-view-timing hold-abstract-check hold-gds-abstract-check
@@ -709,7 +713,7 @@ view-cases:
 # ----------------------------------------------------------------------------------------------
 # Release 1.3, the 1 GHz grade: release 1.2's RTL, the frozen RTL with ERR_FIRST, with the
 # grade's patch to the child bank's free-list read, built anew from synthesis to GDS with a
-# 1,000 ps core clock, in release 1.2's outline with its pins and floorplan bands. Its settings
+# 1,000 ps core clock, in the outline of releases 1.0 to 1.2 with their pins and floorplan bands. Its settings
 # beside release 1.0's stand in grade/1ghz/settings.mk, and every target of release 1.0 runs for
 # it as grade-TARGET, as in: make grade-place, make grade-signoff.
 
@@ -746,9 +750,12 @@ $(GRADE_SRC)/applied: $(GRADE_DIR)/stamps/source.sum
 	for patch in $(GRADE_PATCHES); do patch -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	@touch $@
 
-# The README's workload at full load on the grade's RTL, which fails at any sampled edge with
-# rep_ready low. Sign-off runs the same bench with the same seeds.
+# The README's workload at full load on the RTL of releases 1.3 and 1.4, which fails at any
+# sampled edge with rep_ready low. Sign-off runs the same bench with the same seeds, at 1,000 ps
+# for release 1.3 and 1,111 ps for release 1.4; the bench counts cycles, so the period changes
+# nothing but the time scale.
 REP_READY_SEEDS = 1 2 3 4
+REP_READY_PERIOD_NS = 1.0
 REP_READY_DIR = $(GRADE_DIR)/sim/rep_ready
 .PHONY: rep-ready-bench
 rep-ready-bench: grade-source
@@ -756,20 +763,71 @@ rep-ready-bench: grade-source
 	    dir=$(REP_READY_DIR)/seed_$$seed; mkdir -p $$dir; \
 	    printf '%s\n' sim/fakeregfile_128x64.sv sim/asap7_cells.sv $(GRADE_RTL_FILES) tests/rcs_rep_ready_tb.sv \
 	        > $$dir/files.f; \
-	    $(call bench_run,$$dir,rcs_rep_ready_tb,+seed=$$seed +period_ns=1.0) \
+	    $(call bench_run,$$dir,rcs_rep_ready_tb,+seed=$$seed +period_ns=$(REP_READY_PERIOD_NS)) \
 	        && echo "rep_ready bench, seed $$seed: passed" \
 	        || { echo "rep_ready bench, seed $$seed: failed ($$dir/sim.log)"; grep "^FAIL" $$dir/sim.log; status=1; }; \
 	done; exit $$status
 
 # The grade's sign-off runs from this make, not from the grade's own call, whose settings would
 # reach the make commands of its fault through the environment; the project's checks on the
-# grade then run in the grade's call.
+# grade then run in the grade's call. Its [frozen] table reads release 1.0's routed layout.
 GRADE_SIGNOFF_JOBS = 7
-grade-signoff: grade-source $(FLOW_DIR)/floorplan.odb hold-route
+grade-signoff: grade-source $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/final.odb
 	$(GRADE_MAKE) all
 	signoff run signoff/rcs_$(GRADE_NAME).toml -j $(GRADE_SIGNOFF_JOBS) --out $(BUILD)/signoff/$(GRADE_NAME); \
 	    status=$$?; $(GRADE_MAKE) own-checks || status=1; exit $$status
 
 grade-%: grade-source $(FLOW_DIR)/floorplan.odb
 	$(GRADE_MAKE) $*
+
+# sign-off's design and bench checks on the RTL and testbench of releases 1.3 and 1.4, and its
+# design check of release 1.4's configuration
+GRADE_BENCH_CHECKS ?= design,bench
+.PHONY: grade-bench
+grade-bench: grade-source
+	signoff run signoff/rcs_$(GRADE_NAME).toml --only $(GRADE_BENCH_CHECKS) --out $(BUILD)/signoff/$(GRADE_NAME).source
+	signoff run signoff/rcs_$(AT900_NAME).toml --only design --out $(BUILD)/signoff/$(AT900_NAME).source
+endif
+
+# ----------------------------------------------------------------------------------------------
+# Release 1.4: the routed layout of release 1.3 with 900 MHz constraints, signed off against the
+# 900 MHz limits of release 1.2. Its folder holds copies of the grade's routed database, DEF,
+# netlist, GDS and extracted wires, and its own views and reports; every target of release 1.0
+# that reads a routed layout runs for it as at900-TARGET, as in: make at900-views,
+# make at900-port-window. The grade's settings stand, with the constraints of
+# grade/1ghz_at_900mhz/settings.mk.
+
+AT900_NAME = 1ghz_at_900mhz
+AT900_DIR ?= $(BUILD)/grade/$(AT900_NAME)
+AT900_FLOW_DIR = $(AT900_DIR)/flow
+AT900_LAYOUT = final.odb final.def final.v final.gds eco.spef
+# The project's own checks on release 1.4 that read its constraints or views. The chains, the
+# reset and the placed layout are release 1.3's, whose checks hold for it unchanged.
+AT900_OWN_CHECKS = clock-report port-window vt-mix view-timing abstract-check gds-abstract-check path-budget
+AT900_MAKE = $(GRADE_MAKE) GRADE_SETTINGS=grade/$(AT900_NAME)/settings.mk \
+    FLOW_DIR=$(AT900_FLOW_DIR) SYNTH_DIR=$(AT900_DIR)/synth SIM_DIR=$(AT900_DIR)/sim \
+    SIGNOFF_CONFIG=signoff/rcs_$(AT900_NAME).toml SIGNOFF_DIR=$(BUILD)/signoff/$(AT900_NAME) \
+    TIMING_DIR=$(BUILD)/signoff/$(AT900_NAME).timing OWN_CHECKS="$(AT900_OWN_CHECKS)" \
+    COPIED_LAYOUT="$(AT900_LAYOUT)" $(foreach file,$(AT900_LAYOUT),-o $(AT900_FLOW_DIR)/$(file))
+
+ifeq ($(FLOW_DIR),$(BUILD)/flow)
+# the grade's routed layout, copied where it differs
+.PHONY: at900-layout at900-signoff
+at900-layout: grade-source $(FLOW_DIR)/floorplan.odb
+	$(GRADE_MAKE) gds
+	@mkdir -p $(AT900_FLOW_DIR)
+	@for file in $(AT900_LAYOUT); do \
+	    cmp -s $(GRADE_DIR)/flow/$$file $(AT900_FLOW_DIR)/$$file || cp $(GRADE_DIR)/flow/$$file $(AT900_FLOW_DIR)/ || exit 1; \
+	done
+
+# Release 1.4's sign-off runs from this make, as the grade's does, then the project's checks on it
+# in its own call. Its [frozen] table reads release 1.0's routed layout.
+AT900_SIGNOFF_JOBS = 4
+at900-signoff: at900-layout $(FLOW_DIR)/final.odb
+	$(AT900_MAKE) views
+	signoff run signoff/rcs_$(AT900_NAME).toml -j $(AT900_SIGNOFF_JOBS) --out $(BUILD)/signoff/$(AT900_NAME); \
+	    status=$$?; $(AT900_MAKE) own-checks || status=1; exit $$status
+
+at900-%: at900-layout
+	$(AT900_MAKE) $*
 endif

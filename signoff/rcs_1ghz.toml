@@ -1,4 +1,4 @@
-# rcs release 1.3: the 1 GHz grade of release 1.2, a new layout in release 1.2's outline and pins
+# rcs release 1.3: the 1 GHz grade of release 1.2, a new layout in the outline and pins of releases 1.0 to 1.2
 include = ["signoff/rcs_1ghz.limits.toml", "signoff/rcs.common.toml"]
 design = "grade/1ghz/design.json"
 
@@ -15,13 +15,13 @@ sdc = ["grade/1ghz/rcs_func.sdc"]
 name = "shift"
 sdc = ["grade/1ghz/rcs_shift.sdc"]
 
-# the routed layout of release 1.2, as make builds it
+# the routed layout of release 1.0, as make builds it
 [frozen]
-start = "build/eco/port_hold/flow/final.def"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = """The grade drops into release 1.2's place in the slice: its ports, pin shapes, pin order
-and outline are release 1.2's. Placement and clock tree are its own, from a new synthesis at
-1,000 ps."""
+reason = """The grade drops into the place of releases 1.0 to 1.2 in the slice: its ports, pin
+shapes, pin order and outline are theirs, which the ECOs of releases 1.1 and 1.2 kept from
+release 1.0. Placement and clock tree are its own, from a new synthesis at 1,000 ps."""
 
 # The README's workload at full load: rep_ready must stay high at every sampled edge.
 [[extra_bench]]
@@ -30,7 +30,7 @@ files = ["sim/fakeregfile_128x64.sv", "tests/rcs_rep_ready_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
 timescale = "1ns/1ps"
 
-# releases 1.0 to 1.2's issue order in the grade's child bank: the workload bench must fail
+# releases 1.0 to 1.2's issue order in the child bank: the workload bench must fail
 [[fault]]
 patch = "tests/faults/rep_ready_token_first.patch"
 build = "make grade-source"

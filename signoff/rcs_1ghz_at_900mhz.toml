@@ -1,0 +1,38 @@
+# rcs release 1.4: the routed layout of release 1.3 at 900 MHz, with the 900 MHz limits of release 1.2
+include = ["signoff/rcs_port_hold.limits.toml", "signoff/rcs.common.toml"]
+design = "grade/1ghz_at_900mhz/design.json"
+
+[files]
+synth = "build/grade/1ghz/synth/rcs.v"
+def = "build/grade/1ghz/flow/final.def"
+gds = "build/grade/1ghz/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["grade/1ghz_at_900mhz/rcs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["grade/1ghz_at_900mhz/rcs_shift.sdc"]
+
+# the routed layout of release 1.0, as make builds it
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """Release 1.4 is release 1.3's routed layout, which drops into the place of releases 1.0 to
+1.2 in the slice: its ports, pin shapes, pin order and outline are theirs. Placement and clock
+tree are release 1.3's own, from a synthesis at 1,000 ps."""
+
+# The README's workload at full load: rep_ready must stay high at every sampled edge.
+[[extra_bench]]
+top = "rcs_rep_ready_tb"
+files = ["sim/fakeregfile_128x64.sv", "tests/rcs_rep_ready_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+timescale = "1ns/1ps"
+
+# releases 1.0 to 1.2's issue order in the child bank: the workload bench must fail
+[[fault]]
+patch = "tests/faults/rep_ready_token_first.patch"
+build = "make grade-source"
+command = "make rep-ready-bench REP_READY_PERIOD_NS=1.111"
+says = "FAIL rep_ready low"
