@@ -29,6 +29,21 @@ rcs_1ghz,setup_slack_ns,0.079557
 rcs_1ghz,synth_cells,43487
 rcs_1ghz,timed_endpoints,40057
 rcs_1ghz,wire_length_um,318749
+rcs_1ghz_at_900mhz,bench_completions_per_kcycle,3988
+rcs_1ghz_at_900mhz,bench_release_latency_cycles,11
+rcs_1ghz_at_900mhz,cell_area_um2,7361.82
+rcs_1ghz_at_900mhz,core_area_um2,22881.4
+rcs_1ghz_at_900mhz,die_area_um2,24245.7
+rcs_1ghz_at_900mhz,excepted_endpoints,5404
+rcs_1ghz_at_900mhz,exceptions,20
+rcs_1ghz_at_900mhz,hold_slack_ns,0.009059
+rcs_1ghz_at_900mhz,max_delays_ns,1.111
+rcs_1ghz_at_900mhz,period_ns,1.111
+rcs_1ghz_at_900mhz,power_mw,175.755
+rcs_1ghz_at_900mhz,setup_slack_ns,0.135557
+rcs_1ghz_at_900mhz,synth_cells,43487
+rcs_1ghz_at_900mhz,timed_endpoints,40057
+rcs_1ghz_at_900mhz,wire_length_um,318749
 rcs_err_first,bench_completions_per_kcycle,3998
 rcs_err_first,bench_release_latency_cycles,11
 rcs_err_first,cell_area_um2,7238.43
