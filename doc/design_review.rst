@@ -8,7 +8,8 @@ hand-off, and row S18 from the slice harness that read release 1.1.1's views
 back (run 12), rows S19 and S20 from the derivation of the 1 GHz grade's
 budgets and views (run 15), and rows S21 and S22 from a run of the README's
 workload at full load and from reading the views' constraints without the
-sign-off tool (run 16). Rows S8 to S17 come from the review of the plan of ERR_FIRST (release
+sign-off tool (run 16), and row S23 from the same workload on the RTL of the
+release then offered at 900 MHz (run 17). Rows S8 to S17 come from the review of the plan of ERR_FIRST (release
 1.1) by a reviewer who had only the specification and that plan. Each row gives
 a failing case that was shown, its severity, the fix taken into the
 specification, and the bench run or layout run that covers it. Bench runs are
@@ -181,13 +182,18 @@ named by their ``+test`` value, and the ECO's runs apply to the patched RTL.
    * - S21
      - At full load (all sixteen ports sending, about 1,100 children live) ``rep_ready`` fell at 1 to 18 of 100,000 edges with hundreds of entries free: a bank busy with token operations refilled its free-handle buffer only in idle slots that did not follow a token operation (R3, R4), and five buffers ran dry at once.
      - serious
-     - Release 1.3: a free-list read goes ahead of token operations and may follow one, since a token operation moves the list head only with a full buffer and a read is wanted only with one handle or none (assertion ``a_pop_head``). Releases 1.0 to 1.2 keep the old order, and the interface says so.
+     - Release 1.3: a free-list read goes ahead of token operations and may follow one, since a token operation moves the list head only with a full buffer and a read is wanted only with one handle or none (assertion ``a_pop_head``). Releases 1.0 to 1.2 keep the old order (README, Known limits).
      - ``rcs_rep_ready_tb`` (sign-off's extra bench of the grade, ``make rep-ready-bench``) and the grade's fault with the old order (run 16)
    * - S22
      - The views' constraints sourced the sign-off tool's helper and took their port budgets from its mean clock arrival, so a slice top without that tool could not read them.
      - serious
      - ``make view-sdc`` writes each budget's clock and reference pin out and reads the result back without the helper; every port must time as with the flow's constraints.
      - ``make views`` of every release (run 16)
+   * - S23
+     - The release offered for integration at 900 MHz, release 1.2, kept the old issue order, so ``rep_ready`` still fell at full load at the required clock (run 17: 4 to 10 of 100,000 edges on seeds 1 to 4 at 1,111 ps), and the interface carried an exception for it.
+     - serious
+     - Release 1.4: release 1.3's routed layout, which carries the new order, signed off with 900 MHz constraints against release 1.2's limits, is the release to integrate at 900 MHz. The interface states the rule with no exception; the ECOs of releases 1.1 and 1.2 leave ``make signoff``.
+     - Sign-off of ``signoff/rcs_1ghz_at_900mhz.toml`` with the workload bench as an extra bench and the fault with the old order, and the project's checks on release 1.4's views (run 17)
 
 The review also worked these cases through and found them sound: errors of
 several numbers at one edge, errors of one number in several banks or groups,

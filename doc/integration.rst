@@ -124,8 +124,8 @@ Release 1.3 is the 1 GHz grade of release 1.2: the same ports, pin shapes and
 places, pin order and outline, with ``clk`` at 1,000 ps. It takes release 1.2's
 place in the slice. Its function is release 1.2's but for the order in which a
 child bank issues its work: a free-list read goes ahead of token operations, so
-that ``rep_ready`` stays high under full load, which releases 1.0 to 1.2 miss at
-a few edges in 100,000 (the interface, Replication requests). Its layout is new from synthesis on, so its
+that ``rep_ready`` stays high under full load (the interface, Replication
+requests). Its layout is new from synthesis on, so its
 cells, clock tree, macro clock leaves and grid connections differ from release
 1.2's; the macros stand where they stand in every release. ``make grade-views``
 writes its views into ``build/grade/1ghz/flow/views/``, the same files as
@@ -295,11 +295,43 @@ more hold time at the neighbour, which comes out of the output hold slack:
 
 The worst output hold slack with a neighbour at the cap in the slice harness is
 26.1 ps at FF (APB) and 75.8 ps at SS (APB) in release 1.2 (run 14), and
-52.7 ps at FF and 109.3 ps at SS (both ``cmp_``) in release 1.3 (run 16).
-A leaf of 160 ps at the neighbour therefore still holds every output of both
-releases, with 22 ps to spare in release 1.2 and 49 ps in release 1.3 at FF.
+52.7 ps at FF and 109.3 ps at SS (both ``cmp_``) in releases 1.3 and 1.4 (runs
+16 and 17). A leaf of 160 ps at the neighbour therefore still holds every
+output of these releases, with 22 ps to spare in release 1.2 and 49 ps in
+releases 1.3 and 1.4 at FF.
 Releases 1.0 to 1.1.1 miss output hold at such a neighbour already at 40 ps
 (section Reading the views back).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed layout with constraints at 900 MHz, the
+release to integrate at that clock. Cells, clock tree, pins, abstract, GDS and
+the extracted wires are release 1.3's; ``make at900-views`` writes its views,
+with the timing models and constraints at 900 MHz, into
+``build/grade/1ghz_at_900mhz/flow/views/``. Against release 1.2 it changes the
+following for the slice top:
+
+- ``rep_ready`` stays high at full load with uniformly spread handles (the
+  interface, Replication requests).
+- Output hold budgets are release 1.3's, 80 ps on ``clk`` and 65 ps on
+  ``pclk`` past the mean register arrival, in place of 66 and 65 ps. The
+  outside delays are release 1.2's: ``cmp_`` 555 ps, ``rep_`` 445 ps and
+  ``rel_`` 500 ps, in and out, APB and scan 4 ns. Crossings and the
+  asynchronous inputs are bounded by 1,111 ps.
+- The clock tree is release 1.3's (section Release 1.3): ``clk`` mean at SS
+  296.2 ps, latest sink 332.9 ps, ``pclk`` latest sink 346.0 ps.
+- The workload's power at 900 MHz is 175.8 mW by sign-off at the typical
+  corner, against release 1.2's 175.5 mW, and the static IR drop 1.72% on VDD
+  and 1.35% on VSS with 3 mW a macro (run 17, estimates).
+
+The window of neighbour arrivals that each group tolerates in the slice
+harness is release 1.3's, in the table of section Release 1.3, since input and
+output hold bound every window, and hold does not depend on the period. The
+port setup margins are 111 ps larger than release 1.3's at 1,111 ps (``cmp_``
+inputs 562.6 ps at SS, run 17). The model gives the same checks within 3 ps
+but for the two setup checks of ``scan_in[11]`` and ``scan_in[19]`` in shift
+mode that release 1.3 lists.
 
 Views
 -----
@@ -364,7 +396,7 @@ Reading the views back
 ----------------------
 
 Four checks read the views back, on the views of each release, and ``make
-signoff`` runs them all.
+signoff`` runs them all on the views of releases 1.0, 1.3 and 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +412,7 @@ signoff`` runs them all.
        where the SPEF names a net or pin that the netlist lacks or leaves a
        driven net without parasitics, and where a group's window of neighbour
        arrivals misses the neighbours' figure. For releases 1.0 to 1.1.1
-       ``make signoff`` lists that last miss rather than fail on it.
+       it lists that last miss rather than fail on it.
    * - ``make abstract-check``
      - Reads the abstract with the kit's technology LEF: outline, one pin for
        each port of the routed netlist, pin shapes, sides and order against
@@ -737,3 +769,12 @@ points of the RTL-to-netlist check rest on random cycles, as in the earlier
 releases. Two model checks of the slice harness, the setup of ``scan_in[11]``
 and ``scan_in[19]`` in shift mode, are listed rather than met (section
 Release 1.3).
+
+For release 1.4 sign-off ran every check on release 1.3's synthesized netlist,
+DEF and GDS with the 900 MHz constraints and limits, the workload bench at full
+load and the fault with the old issue order among them (run 17). Of the
+project's scripts the clock report, port window, Vt mix, path budget, slice
+harness and the abstract and GDS read-back ran on its constraints and views;
+the floorplan and scan check, scan shift and reset simulation read only the
+netlist and placed layout, which are release 1.3's, and were not run again for
+it.

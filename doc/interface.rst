@@ -309,9 +309,7 @@ child handles in each of them from at least four banks. A create never waits for
 room, because every bank issues a create in the cycle after it arrives, ahead of
 all other work. With uniformly spread handles and no release
 backpressure it stays high, so you can send one request in every cycle, which is
-two child creations per cycle. Releases 1.0 to 1.2 miss this at full load: with
-every port sending, ``rep_ready`` falls for one or two cycles at a few edges in
-100,000.
+two child creations per cycle.
 
 A request with N equal to zero and both bitmaps zero is an empty request. It is
 accepted, changes nothing, returns both valid bits low and counts error 8.
@@ -451,7 +449,7 @@ Where requests meet
    * - A decrement and a create on one parent
      - The create is served first, because create operations in a parent bank are always ahead of decrements. A create reaches its bank at least eight cycles before any decrement from its children.
    * - A free and a free-list read in one bank
-     - One operation issues per bank per cycle and the free-list head changes at its write-back, so both take effect in turn. No handle is handed out twice and none is lost. A free-list read, which a bank issues while its free-handle buffer holds one handle or none, goes ahead of token operations and may follow one. In releases 1.0 to 1.2 it takes only a cycle that no token operation wants and is never issued in the cycle after a token operation.
+     - One operation issues per bank per cycle and the free-list head changes at its write-back, so both take effect in turn. No handle is handed out twice and none is lost. A free-list read, which a bank issues while its free-handle buffer holds one handle or none, goes ahead of token operations and may follow one.
    * - Two children of one parent complete in one cycle
      - Both decrements reach the parent bank in the same cycle and are applied one after the other.
    * - An APB access and a core reset

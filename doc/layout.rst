@@ -77,18 +77,20 @@ constraints and the settings it uses. Each stage saves its database under
        (``reports/path_budget.txt``)
    * - ``make signoff``
      - The whole flow, the whole sign-off (``build/signoff/full``), then the
-       project's own checks, for every release (section The 1 GHz grade:
-       release 1.3); it fails if any of them fails
+       project's own checks, for releases 1.0, 1.3 and 1.4 (sections The 1 GHz
+       grade: release 1.3 and Release 1.4); it fails if any of them fails
 
 The settings are in ``flow/settings.mk``, grouped by stage. Logs go to
 ``build/flow/logs/`` and reports to ``build/flow/reports/``. To run a script of
 your own in the flow's environment, use ``make tcl SCRIPT=FILE``. The layout
 steps run on 8 threads (``NUM_CORES``), and so does a sign-off run of its own.
 A whole sign-off run takes 40 to 60 minutes, and uses about five cores on the
-average, so ``make signoff`` builds the layouts of releases 1.0 to 1.2 one
-after the other and then runs their sign-offs two at a time on four jobs each
-(``SIGNOFF_JOBS``), beside the 1 GHz grade's on seven. Four at once outgrew
-the machine's 48 GB. Between layouts,
+average, so ``make signoff`` builds the layouts of releases 1.0 and 1.3 side by
+side and then runs the sign-offs of releases 1.0, 1.3 and 1.4 side by side, on
+four, seven and four jobs. Four at once outgrew the machine's 48 GB. The ECOs
+of releases 1.1 and 1.2 keep their targets (sections Functional ECO and Output
+hold ECO) but are outside ``make signoff`` and ``make test``, since releases
+1.3 and 1.4 need neither. Between layouts,
 ``make signoff-timing`` is quicker. Never run ``make -n signoff``: make runs
 every recipe line that calls make, and those lines start the sign-off runs.
 
@@ -591,7 +593,9 @@ Functional ECO: ERR_FIRST
 
 Release 1.1 adds ERR_FIRST as an ECO on the routed layout of release 1.0. The
 frozen RTL, scripts and settings still build release 1.0, and the ECO starts
-from its ``final.odb``. Its targets write under ``build/eco/err_first/``.
+from its ``final.odb``. Its targets write under ``build/eco/err_first/``. Its
+patches give the RTL of every later release, but its layout stage and sign-off
+are outside ``make signoff`` (section Running the flow).
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +665,7 @@ release 1.1's ``final.odb``, and its targets write under
 ``hold-picture`` and ``hold-signoff``, which runs ``signoff/rcs_port_hold.toml``
 and the project's checks on the layout. The constraints of both modes are in
 ``eco/port_hold/``, and the make calls of the ECO take them in place of the
-release's.
+release's. The ECO is outside ``make signoff`` (section Running the flow).
 
 ``flow/port_hold_eco.tcl`` times the routed start on its extracted wires with
 release 1.2's constraints, both modes at SS and FF, and then works output by
@@ -706,11 +710,11 @@ settings differ from release 1.0's:
 - ``FLOORPLAN_BANDS`` names release 1.0's band report, and the floorplan takes
   each band's width from it in place of sharing the room by the grade's own
   cell area. The grade's macros, halos, pins and pin order are then release
-  1.0's, and so release 1.2's, which sign-off's ``[frozen]`` table holds
-  against release 1.2's routed DEF.
-- ``NUM_CORES`` is 7, so that the grade runs beside the releases' chain on a
-  machine of 15 cores in ``make signoff`` and ``make test``. The grade always
-  runs on 7 threads, so that its runs repeat.
+  1.0's, and so those of releases 1.1 and 1.2, which sign-off's ``[frozen]``
+  table holds against release 1.0's routed DEF.
+- ``NUM_CORES`` is 7, so that the grade runs beside release 1.0 on a machine
+  of 15 cores in ``make signoff`` and ``make test``. The grade always runs on 7
+  threads, so that its runs repeat.
 - ``KEEP_PORT_DRIVERS`` is 1: the clock tree stage keeps every port's net and
   each input's buffer, so that hold repair puts its delay cells in front of an
   output's port buffer and never turns a port buffer into a delay cell.
@@ -724,6 +728,25 @@ holds the outputs to the grade's budgets of 80 ps on ``clk`` and 65 ps on
 ``pclk``, with the rest of hold, so the grade needs no output hold ECO. Its GDS
 draws the pin shapes as metal and its timing models correct input setup by
 the left-out arcs, as in release 1.2 (section Fill and views).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed layout with constraints at 900 MHz, the
+release to integrate at that clock (the plan, Release 1.4). It has no stage of
+its own. ``make at900-layout`` builds the grade's GDS and copies the grade's
+``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and ``eco.spef`` to
+``build/grade/1ghz_at_900mhz/flow/`` where they differ. Every target of the
+table above that reads a routed layout then runs for it as ``make
+at900-TARGET``, as in ``make at900-views`` or ``make at900-port-window``, with
+the grade's settings and the constraints of ``grade/1ghz_at_900mhz/``, which
+``grade/1ghz_at_900mhz/settings.mk`` names. ``make at900-signoff`` writes the
+views, runs ``signoff/rcs_1ghz_at_900mhz.toml`` on the grade's synthesized
+netlist, DEF and GDS, and then the project's checks that read constraints or
+views: clock report, port window, Vt mix, slice harness, abstract and GDS
+checks and path budget. The scan, reset and floorplan checks read only the
+netlist and the placed layout, which are release 1.3's; they run in release
+1.3's checks and not again for release 1.4.
 
 Checks
 ------

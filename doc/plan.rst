@@ -131,7 +131,9 @@ Child bank engine
 ~~~~~~~~~~~~~~~~~
 
 One operation issues per cycle, in this order: the table sweep after reset, the
-create register, a free-list read, the head of the conflict queue. An
+create register, a free-list read, the head of the conflict queue. This is the
+order of releases 1.3 and 1.4, which carry it in ``grade/1ghz/rtl.patch`` on top
+of the frozen RTL (section The 1 GHz grade). An
 issued operation's address is captured by the macro at the issue edge (stage 1).
 In the next cycle the macro's data, or the forwarded result, is modified and
 written back, and the result register is loaded at the same edge (stage 2).
@@ -160,11 +162,7 @@ token operation, so that a bank kept busy by tokens still refills its buffer,
 and pops take at most every other slot. A token operation in flight moves the
 head only when it links a freed entry while the buffer is full, which never
 meets a wanted pop. So at most one pop is ever in flight, it never reads a head
-that is about to change, and the buffer always has room for its result. In
-releases 1.0 to 1.2 a pop takes only a slot that the conflict queue leaves idle
-and never follows a token operation; under full load a bank's buffer then runs
-dry now and then while its list holds entries, and ``rep_ready`` falls for a
-cycle when five banks are dry at once.
+that is about to change, and the buffer always has room for its result.
 Never-used entries, buffer, list, the pop in flight and the live children always
 add up to 256; FREE_COUNT reports the first four summed.
 
@@ -861,6 +859,28 @@ Every output on ``clk`` has ``-min -80`` and every output on ``pclk``
 ``-min -65``, in the grade's constraints in ``grade/1ghz/``. Unlike release 1.2,
 the grade's flow repairs output hold itself, with the rest of hold, from the
 clock tree on.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed layout with ``clk`` at 1,111 ps, signed off
+against the limits of release 1.2, so that the release offered at 900 MHz
+carries the issue order of section Child bank engine. Nothing of the layout is
+new. Its constraints, in ``grade/1ghz_at_900mhz/``, give the core ports release
+1.2's budgets: completions 555 ps outside (50%), replication 445 ps (40%) and
+release 500 ps (45%); APB and scan keep 4 ns, and crossings and the
+asynchronous inputs are bounded by 1,111 ps. The output hold budgets are
+release 1.3's, 80 ps on ``clk`` and 65 ps on ``pclk``, since they follow the
+layout's clock tree (section Output hold budgets) and not the period. The IR
+drop takes each macro at the specification's 3 mW.
+
+The layout was closed at 1,000 ps, so every core path between registers has
+111 ps more than in release 1.3, and each core port path 56 ps (``cmp_``),
+66 ps (``rep_``) or 61 ps (``rel_``) more, since the outside budgets grow with
+the period. The worst setup slack at SS by the layout tool's
+extraction is 134.1 ps, on a ``cmp_`` input (``make at900-path-budget``, run
+17); the bank's forward keeps 196.5 ps, the crossbars 211.6 ps or more and the
+outputs 142.5 ps or more.
 
 RTL freeze
 ----------

@@ -265,3 +265,12 @@ typical-only Liberty and are estimates.
      - 0 (router)
      - 7,362
      - Run 16: rep_ready at full load, and constraints that stand alone
+   * - 17, release 1.4, release 1.3's routed layout at 1,111 ps
+     - whole sign-off with ``--record``, PASS; whole sign-off in ``make signoff``
+     - +135.6
+     - 0
+     - +9.1
+     - 3 (global route, run 16)
+     - 0 (router)
+     - 7,362
+     - Run 17: release 1.4, the mended layout at 900 MHz

@@ -6,25 +6,68 @@ children for its fabric copies. Completion tokens from sixteen egress ports
 clear each child's port bitmap, a finished child decrements its parent, and a
 parent that reaches zero hands its buffer back to the buffer manager. The block
 is one flat ASAP7 level, `rcs`, with a 900 MHz core clock, a 100 MHz APB clock,
-about 42,300 cells at synthesis (48,800 routed) and twenty SRAM macros.
+about 43,500 cells at synthesis (50,900 routed) and twenty SRAM macros.
 
-<img src="doc/images/rcs_routed.png" width="300" alt="Routed layout of rcs">
+<img src="doc/images/rcs_1ghz_routed.png" width="300" alt="Routed layout of rcs, releases 1.3 and 1.4">
 
-Release 1.0 is signed off: `make signoff` from a clean checkout of commit
-1ef6efc gives SIGNOFF PASS, and the project's own scripts pass (run 08). The
-table gives each target against that run, and the release section below says
-what the release holds. Releases 1.1 and 1.2 are ECOs on its routed layout, and
-release 1.2, which holds every output at the neighbours' registers, is the one
-to integrate at 900 MHz (section Release 1.2). Release 1.3 is its 1 GHz grade,
-a new layout in the same outline and pins (section Release 1.3).
+Release 1.4 is the one to integrate at 900 MHz (section Release 1.4). It is
+the routed layout of release 1.3, the block's 1 GHz grade, signed off with
+constraints at 900 MHz against the 900 MHz limits. Its child banks read their
+free lists ahead of token operations, so that `rep_ready` stays high at full
+load, as the interface requires. `make signoff` from a clean checkout of commit
+519b0ef gives SIGNOFF PASS for it, and the project's own scripts pass (run 17).
+The table gives each target against that run. Release 1.3 is the same layout
+at 1 GHz (section Release 1.3). Releases 1.0 to 1.2 are the earlier releases at 900 MHz: release
+1.0 is the first layout, and releases 1.1 and 1.2 are ECOs on it. The hand-off
+constraints of releases 1.3 and 1.4, as `make signoff` builds them, read
+without the sign-off tool.
 
-Releases 1.0 to 1.2 do not keep `rep_ready` high at full load, as the interface
-requires: with every port sending, it falls for one or two cycles at 1 to 18
-edges in 100,000 (Known limits). Release 1.3 mends this in its RTL, and is the
-only release that carries the mend. The hand-off constraints of every release,
-as `make signoff` builds them, read without the sign-off tool.
+| Target | Limit | Measured, release 1.4 | Source |
+| --- | --- | --- | --- |
+| Setup at SS, 0.63 V, 100 C, 1,111 ps, 5% OCV | slack at least 0 | +135.6 ps | sign-off, run 17 |
+| Hold at FF and SS, inside the block | slack at least 0 | +9.1 ps | sign-off, run 17 |
+| Both modes (`func`, `shift`) | met | met at SS and FF | sign-off, run 17 |
+| Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -80 ps (`clk`), -65 ps (`pclk`); +130.0 ps at SS, +26.7 ps at FF | sign-off, run 17 |
+| Outputs at a real neighbour register at 350 ps (SS) and 205 ps (FF) | slack at least 0 | +52.7 ps worst (`cmp_` at FF) | slice harness, run 17 |
+| `rep_ready` high at full load, uniform handles, no release backpressure | every edge | every edge of 100,000 on seeds 1 to 4 | workload bench, sign-off, run 17 |
+| Clock insertion delay, every flop and macro pin | at most 350 ps | 332.9 ps (`clk`), 346.0 ps (`pclk`) at SS | clock report, run 17 |
+| Clock skew | at most 80 ps | 25.4 ps at SS | clock report, run 17 |
+| Ports beside neighbours built to 350 ps, no retiming | met at SS and FF | met, narrowest window 147.4 to 258.3 ps at FF (`cmp_`) against 205 ps | port window, run 17 |
+| Hold buffers | under 10% of cell area | 3.9% (285 um2) | clock report, run 17 |
+| SLVT share of cells | at most 28% | 2.6% (1,299 of 50,863) | Vt mix, run 17 |
+| Static IR drop per rail, 3 mW a macro | at most 2.5% | 1.72% VDD, 1.35% VSS (estimate) | sign-off, run 17 |
+| Signals on M7 and below, M8 and M9 power | met | met | sign-off, and floorplan check of release 1.3, run 17 |
+| Outline | 1.6:1, 54% at RTL freeze, then fixed | 123.012 x 197.100 um, 52.3% at the floorplan | floorplan of release 1.3, run 17 |
+| Scan chains | at most 500 flops | 24 chains, 370 at most | scan shift simulation of release 1.3, run 17 |
+| Clock gating in every bank engine | 16 gates | 16 gates | RTL |
+| Sustained completions per 1,000 cycles | at least 3,500 | 3,988 | bench `workload`, sign-off, run 17 |
+| Completion to release, uncontended | at most 14 cycles | 11 | bench `latency`, sign-off, run 17 |
+| Router and deck violations | none | 0 | sign-off, run 17 |
 
-| Target | Limit | Measured | Source |
+The RTL was frozen with the outline at 118.692 by 192.780 um of core (see the
+plan, section RTL freeze). A later change, ordered by review row S6, reduced
+each bank's create queue to one register, and the outline stayed. SRAM timing,
+macro power and IR figures rest on the macro's abstract, typical-only model and
+are estimates. The design is flat, so flat timing across a hierarchy does not
+arise inside it.
+
+## Release 1.0
+
+Release 1.0 is the routed block of run 08 with its hand-off views, which
+`make views` (and `make signoff`) builds: the routed database, GDS, abstract
+LEF, Liberty and SPEF at SS and FF, the routed netlist and the constraints of
+both modes. The integration notes tell the slice top how to place, clock, feed
+and time it, and give the window of neighbour clock arrivals that every port
+tolerates. `make signoff` from a clean checkout of commit 1ef6efc gave SIGNOFF
+PASS, and the project's own scripts passed (run 08). The release run, `make
+signoff` and then `signoff run signoff/rcs.toml --release` on a clean checkout
+of the release commit d213734, passed both (run 09), with the same layout as
+run 08. Nothing is pending in signoff/pending. What stays open is listed under
+known limits.
+
+<img src="doc/images/rcs_routed.png" width="300" alt="Routed layout of rcs, release 1.0">
+
+| Target | Limit | Release 1.0 | Source |
 | --- | --- | --- | --- |
 | Setup at SS, 0.63 V, 100 C, 1,111 ps, 5% OCV | slack at least 0 | +120.3 ps | sign-off, run 08 |
 | Hold at FF and SS | slack at least 0 | +9.4 ps | sign-off, run 08 |
@@ -42,25 +85,6 @@ as `make signoff` builds them, read without the sign-off tool.
 | Sustained completions per 1,000 cycles | at least 3,500 | 3,998 | bench `workload`, RTL |
 | Completion to release, uncontended | at most 14 cycles | 11 | bench `latency`, RTL |
 | Router and deck violations | none | 0 | sign-off, run 08 |
-
-The RTL was frozen with the outline at 118.692 by 192.780 um of core (see the
-plan, section RTL freeze). A later change, ordered by review row S6, reduced
-each bank's create queue to one register, and the outline stayed. SRAM timing,
-macro power and IR figures rest on the macro's abstract, typical-only model and
-are estimates. The design is flat, so flat timing across a hierarchy does not
-arise inside it.
-
-## Release 1.0
-
-Release 1.0 is the routed block of run 08 with its hand-off views, which
-`make views` (and `make signoff`) builds: the routed database, GDS, abstract
-LEF, Liberty and SPEF at SS and FF, the routed netlist and the constraints of
-both modes. The integration notes tell the slice top how to place, clock, feed
-and time it, and give the window of neighbour clock arrivals that every port
-tolerates. The release run, `make signoff` and then
-`signoff run signoff/rcs.toml --release` on a clean checkout of the release
-commit d213734, passed both (run 09), with the same layout as run 08. Nothing
-is pending in signoff/pending. What stays open is listed under known limits.
 
 ## Release 1.1
 
@@ -124,7 +148,7 @@ views now mend them:
   obstruction. They now cover M1 to M7 whole, but for the pins' access.
 
 The views also gain timing models of scan shift at SS and FF. Four checks read
-them back on the views of both releases, and `make signoff` runs them. `make
+them back on the views of both releases, and `make signoff` ran them. `make
 signoff` from a clean checkout of commit 58e3b32 gave SIGNOFF PASS for both
 configurations, and every project script and view check passed on both
 layouts (run 12). Commit 43b4c8c then added bench checks, and on it the bench,
@@ -159,8 +183,7 @@ changed nets; no cell of release 1.1 moves (see the layout guide, Output hold
 ECO). Its sign-off configuration is `signoff/rcs_port_hold.toml`, with its
 constraints in `eco/port_hold/`, a `[frozen]` table against release 1.1's
 layout and the ECO's goals. RTL, pins, pin order, outline, placement, clock
-tree and input budgets are release 1.1's, so it does not carry release 1.3's
-mend of `rep_ready` at full load (Known limits).
+tree and input budgets are release 1.1's.
 
 Its views also mend two faults that reading back release 1.1.1 found: every
 pin of the abstract now has drawn metal under it in the GDS, the 25 unread
@@ -194,23 +217,22 @@ passed on the same layout (run 14). Nothing is pending in signoff/pending.
 ## Release 1.3
 
 Release 1.3 is the 1 GHz grade of release 1.2: the same ports, pins, pin order
-and outline, with the core clock at 1,000 ps, so that it drops into release
-1.2's place in the slice. Its RTL is release 1.2's (the frozen RTL with
+and outline, with the core clock at 1,000 ps, so that it drops into the place
+of releases 1.0 to 1.2 in the slice. Its RTL is release 1.2's (the frozen RTL with
 ERR_FIRST) with one change, `grade/1ghz/rtl.patch`: a child bank's free-list
 read goes ahead of its token operations, so that `rep_ready` stays high at full
 load (run 16). It is a new layout from synthesis to GDS, `make grade-all`, under
 `build/grade/1ghz/`, with release 1.0's floorplan bands, macro places and power
 grid (see the layout guide, The 1 GHz grade: release 1.3). Its sign-off
 configuration is `signoff/rcs_1ghz.toml`, with its constraints, settings and
-design description in `grade/1ghz/`, a `[frozen]` table that holds release
-1.2's ports, pins, pin order and outline, the workload bench at full load as an
-extra bench, and a fault that puts release 1.2's issue order back and must make
-that bench fail. The plan (The 1 GHz grade) gives the period budget of the
+design description in `grade/1ghz/`, a `[frozen]` table that holds the ports,
+pins, pin order and outline of releases 1.0 to 1.2 against release 1.0's
+routed layout, the workload bench at full load as an extra bench, and a fault
+that puts the issue order of releases 1.0 to 1.2 back and must make that bench
+fail. The plan (The 1 GHz grade) gives the period budget of the
 worst paths. Its flow holds every output at the neighbours' registers itself,
 with budgets of 80 ps on `clk` and 65 ps on `pclk` derived from its own clock
 tree.
-
-<img src="doc/images/rcs_1ghz_routed.png" width="300" alt="Routed layout of rcs, release 1.3">
 
 | Target | Limit | Release 1.3, 1 GHz (run 16) | Release 1.2, 900 MHz (run 14) |
 | --- | --- | --- | --- |
@@ -218,7 +240,7 @@ tree.
 | Hold at FF and SS, inside the block | slack at least 0 | +9.1 ps | +4.5 ps |
 | Output hold in both modes, at SS and FF | `-min` at most -50 ps, slack at least 0 | `-min` -80 ps (`clk`), -65 ps (`pclk`); +130.0 ps at SS, +26.7 ps at FF | `-min` -66 ps, -65 ps; +93.4 ps, +12.5 ps |
 | Outputs at a real neighbour register at 350 ps (SS) and 205 ps (FF), slice harness | slack at least 0 | +52.7 ps worst (`cmp_` at FF) | +26.1 ps worst (APB at FF) |
-| `rep_ready` high at full load, uniform handles, no release backpressure | every edge | every edge of 100,000, seeds 1 to 100 | low at 1 to 18 edges on 98 of 100 seeds |
+| `rep_ready` high at full load, uniform handles, no release backpressure | every edge | every edge of 100,000, seeds 1 to 100 | (Known limits) |
 | Core port budgets outside | 500, 400, 450 ps (`cmp_`, `rep_`, `rel_`) | met | 555, 445, 500 ps |
 | Clock insertion delay | at most 350 ps | 332.9 ps (`clk`), 346.0 ps (`pclk`) at SS | 345.0 ps, 331.2 ps |
 | Clock skew | at most 80 ps | 25.4 ps at SS | 21.5 ps |
@@ -226,7 +248,7 @@ tree.
 | SLVT share of cells | at most 28% | 2.6% (1,299 of 50,863) | 1.1% (568 of 49,946) |
 | Static IR drop per rail | at most 2.5%, 3.34 mW a macro (3 mW at 900 MHz) | 1.91% VDD, 1.50% VSS (estimate) | 1.72% VDD (estimate) |
 | Signals on M7 and below | met | met | met |
-| Outline, pins and pin order of release 1.2 | unchanged | unchanged (sign-off `[frozen]`) | |
+| Outline, pins and pin order of releases 1.0 to 1.2 | unchanged | unchanged (sign-off `[frozen]`) | |
 | Scan chains | at most 500 flops | 24 chains, 370 at most | 24 chains, 409 at most |
 | Clock gating in every bank engine | 16 gates | 16 gates | 16 gates |
 | Sustained completions per 1,000 cycles | at least 3,500 | 3,987 | 3,998 |
@@ -234,27 +256,72 @@ tree.
 | Workload power, typical corner | | 195.0 mW (estimate) | 175.5 mW |
 | Router and deck violations | none | 0 | 0 |
 
-Release 1.3 is signed off. From a clean checkout of commit 2b370a3, with an
-empty build folder and an empty home folder, `make signoff` built all four
-layouts and gave SIGNOFF PASS for `signoff/rcs.toml`, `signoff/rcs_err_first.toml`,
-`signoff/rcs_port_hold.toml` and `signoff/rcs_1ghz.toml`, and every project
-script and view check passed on the four layouts (releases 1.0 to 1.1.1 list
-their known hold misses, the grade its two model misses). `signoff run
-signoff/rcs_1ghz.toml --release` then passed on the same layout and files, 31
-checks, with the bench, coverage and mutants of the locked testbench alone
-(run 16). Nothing is pending in signoff/pending.
+Release 1.3 is signed off. `make signoff` from a clean checkout of commit
+519b0ef gave SIGNOFF PASS for `signoff/rcs_1ghz.toml`, and every project script
+and view check passed on its layout, which is run 16's (section Release 1.4).
+`signoff run signoff/rcs_1ghz.toml --release` then passed in the same checkout
+and build, 31 checks, with the bench, coverage and mutants of the locked
+testbench alone (run 17). Nothing is pending in signoff/pending.
+
+## Release 1.4
+
+Release 1.4 is release 1.3's routed layout signed off at 900 MHz. Its RTL,
+netlist, layout, GDS, pins and clock tree are release 1.3's, and its
+constraints give the core ports release 1.2's budgets with release 1.3's output
+hold budgets (the plan, Release 1.4). It takes release 1.2's place in the slice
+as the release to integrate at 900 MHz, and its figures are in the table at
+the top. Its sign-off configuration, `signoff/rcs_1ghz_at_900mhz.toml`,
+includes release 1.2's locked limits and reads release 1.3's synthesized
+netlist, DEF and GDS, with the constraints, settings and design description in
+`grade/1ghz_at_900mhz/`, a `[frozen]` table that holds the ports, pins, pin
+order and outline of releases 1.0 to 1.2 against release 1.0's routed layout,
+and release 1.3's workload bench at full load and its fault. `make
+at900-signoff` writes the views into `build/grade/1ghz_at_900mhz/flow/views/`
+and runs the sign-off and the project's checks (see the layout guide, Release
+1.4).
+
+For the slice top it differs from release 1.2 in these ways:
+
+- `rep_ready` stays high at full load, so ingress can send a request in every
+  cycle with uniformly spread handles.
+- Each output on `clk` has a hold budget of 80 ps past the mean register
+  arrival, in place of 66 ps; `pclk` keeps 65 ps. Input budgets and output
+  setup budgets are release 1.2's.
+- The clock tree is release 1.3's: the mean register arrival of `clk` at SS is
+  296.2 ps, 13.5 ps earlier than release 1.2's, and at FF 172.8 ps. The views
+  are written from its layout with the 900 MHz constraints.
+- The workload's power is 175.8 mW at the typical corner by sign-off, against
+  release 1.2's 175.5 mW (runs 17 and 14, estimates).
+
+Release 1.4 is signed off. From a clean checkout of commit 519b0ef, with an
+empty build folder and an empty home folder, `make signoff` built the layouts of
+releases 1.0 and 1.3, each final DEF identical to the working build's, and gave
+SIGNOFF PASS for `signoff/rcs.toml`, `signoff/rcs_1ghz.toml` and
+`signoff/rcs_1ghz_at_900mhz.toml` in 1 h 11 min, and every project script and
+view check passed (release 1.0 lists its known hold misses, releases 1.3 and
+1.4 their two model misses). `signoff run signoff/rcs_1ghz_at_900mhz.toml
+--release` then passed in the same checkout and build, 31 checks (run 17).
+Nothing is pending in signoff/pending.
+
+The ECOs that made releases 1.1 and 1.2, with their scripts, patches,
+constraints and sign-off configurations, stay in the tree, but releases 1.3 and
+1.4 need neither, so they are outside `make signoff` and `make test`. `make
+signoff` ran them last from a clean checkout of commit 2b370a3 (run 16), and
+they run from a checkout of that commit. Release 1.1's patches to the RTL and
+testbench still give the RTL of releases 1.3 and 1.4.
 
 ## Known limits
 
-- Releases 1.0 to 1.2 let `rep_ready` fall at full load. With the README's
-  workload (four owed ports a child, all sixteen ports sending whenever they
-  hold a credit, about 1,100 children live, `rel_ready` high) it was low at 1
-  to 18 of 100,000 sampled edges on 98 of 100 seeds, for one or two cycles at a
-  time, while every bank held free entries on its list. Their child banks read
-  the free list only in a cycle that no token operation wants and never right
-  after one, so a bank busy with tokens runs its free-handle buffer dry. Ingress
-  then waits a cycle; no request, token or release is lost. Release 1.3 mends
-  it (run 16); these releases keep their layouts and are not mended.
+- Releases 1.0 to 1.2 let `rep_ready` fall at full load, against the
+  interface. With the README's workload (four owed ports a child, all sixteen
+  ports sending whenever they hold a credit, about 1,100 children live,
+  `rel_ready` high) it was low at 1 to 18 of 100,000 sampled edges on 98 of 100
+  seeds, for one or two cycles at a time, while every bank held free entries on
+  its list (run 16). Their child banks read the free list only in a cycle that
+  no token operation wants and never right after one, so a bank busy with
+  tokens runs its free-handle buffer dry. Ingress then waits a cycle; no
+  request, token or release is lost. Releases 1.3 and 1.4 carry the mend;
+  releases 1.0 to 1.2 keep their layouts and are not mended.
 - Two mutants survive within the bars (run 08, 28 of 30 and 20 of 20 caught).
   Mutant 8 changes the completion crossbar's room compare for child bank 6, so
   that a lane waits one cycle more. It changes only the order between ports in
@@ -379,6 +446,17 @@ Release 1.3 adds these:
   model, as in every release; the macros' 3.34 mW at 1 GHz is the
   specification's 3 mW scaled with the clock.
 
+Release 1.4 has the limits of release 1.3 above, which hold for its layout
+unchanged but for the clock, and adds these:
+
+- Its scan shift and reset simulations, floorplan check and equivalence run on
+  release 1.3's netlist and placed layout, which are its own; they are not
+  repeated for it. Its clock report, Vt mix, port window, path budget, slice
+  harness and view checks run on its own constraints and views (run 17).
+- Its layout was closed at 1,000 ps. At 900 MHz it keeps release 1.3's cells,
+  SLVT cells and clock tree, which a layout closed at 1,111 ps would not need
+  (release 1.2 has 568 SLVT cells, release 1.4 1,299).
+
 ## Building
 
 You need the installed `signoff` command, which is the project's sign-off, and
@@ -388,12 +466,13 @@ the ASAP7 platform under `$FLOW_HOME`. Make `build/` a link to a folder outside
 the checkout before the first run.
 
 The test command is `make test`. It runs sign-off's lock, design, bench,
-coverage and mutant checks, the bench on the patched RTL of release 1.1, the
-flow through placement with the floorplan and scan check,
-equivalence of the placed netlist with the RTL, and sign-off's early checks on
-the placed layout, and the workload bench at full load on the grade's RTL;
-and beside these the 1 GHz grade through placement with its floorplan and scan
-check, equivalence and early checks.
+coverage and mutant checks, the flow through placement with the floorplan and
+scan check, equivalence of the placed netlist with the RTL, and sign-off's
+early checks on the placed layout; sign-off's design and bench checks on the
+RTL of releases 1.3 and 1.4 and its design check of release 1.4's
+configuration, and the workload bench at full load on that RTL; and beside
+these the 1 GHz grade through placement with its floorplan and scan check,
+equivalence and early checks.
 
 | Command | Result |
 | --- | --- |
@@ -404,17 +483,20 @@ check, equivalence and early checks.
 | `make view-sdc` | The views' constraints of both modes with every port budget's reference pin written out, read back without the sign-off tool (run by `make views`) |
 | `make view-timing` | The timing models against the flat block with its SPEF in a slice harness, both modes at SS and FF |
 | `make abstract-check`, `make gds-abstract-check`, `make view-cases` | The abstract and the GDS read back, and the bad views that the view checks must refuse |
-| `make signoff` | Every layout, the whole sign-off run and the project's own scripts, for release 1.0, the ECOs of releases 1.1 and 1.2 and, beside them, the 1 GHz grade |
+| `make signoff` | Every layout, the whole sign-off run and the project's own scripts, for releases 1.0, 1.3 and 1.4 |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, four-state reset simulation |
 | `make clock-report`, `make vt-mix` | Clock tree by sink group, Vt mix |
 | `make port-window` | Port timing against the neighbours' clock arrivals, both modes at SS and FF |
 | `make eco-route`, `make eco-views` | The ERR_FIRST ECO on release 1.0's routed layout, and its hand-off views, under `build/eco/err_first/` |
-| `make eco-signoff` | The ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
+| `make eco-signoff` | The ECO's sign-off and the project's own scripts on its layout (run by `make signoff` up to commit 2b370a3) |
 | `make hold-route`, `make hold-views` | The output hold ECO on release 1.1's routed layout, and its hand-off views, under `build/eco/port_hold/` |
-| `make hold-signoff` | The output hold ECO's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
+| `make hold-signoff` | The output hold ECO's sign-off and the project's own scripts on its layout (run by `make signoff` up to commit 2b370a3) |
 | `make grade-place`, `make grade-all`, `make grade-TARGET` | Any target above for the 1 GHz grade, release 1.3, under `build/grade/1ghz/` |
 | `make grade-signoff` | The grade's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
-| `make grade-source`, `make rep-ready-bench` | The grade's RTL under `build/grade/1ghz/src/`, and the workload bench at full load on it |
+| `make grade-source`, `make rep-ready-bench` | The RTL of releases 1.3 and 1.4 under `build/grade/1ghz/src/`, and the workload bench at full load on it |
+| `make grade-bench` | Sign-off's design and bench checks on that RTL, and its design check of release 1.4's configuration |
+| `make at900-layout`, `make at900-views`, `make at900-TARGET` | Release 1.3's routed layout copied under `build/grade/1ghz_at_900mhz/flow/`, and any target above that reads a routed layout, for release 1.4 |
+| `make at900-signoff` | Release 1.4's views, sign-off and the project's own scripts on it (also run by `make signoff`) |
 | `make path-budget` | The worst setup path of each path class at SS on the routed layout |
 
 ## Documents
