@@ -258,8 +258,8 @@ tree.
 
 Release 1.3 is signed off. `make signoff` from a clean checkout of commit
 519b0ef gave SIGNOFF PASS for `signoff/rcs_1ghz.toml`, and every project script
-and view check passed on its layout, which is run 16's (section Release 1.4).
-`signoff run signoff/rcs_1ghz.toml --release` then passed in the same checkout
+and view check passed on its layout, the same as run 16's, with its final DEF
+identical to the working build's. `signoff run signoff/rcs_1ghz.toml --release` then passed in the same checkout
 and build, 31 checks, with the bench, coverage and mutants of the locked
 testbench alone (run 17). Nothing is pending in signoff/pending.
 
