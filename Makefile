@@ -351,13 +351,14 @@ signoff-source:
 
 # The test command: sign-off's source checks of release 1.0, the flow through placement with its
 # checks, equivalence of the placed netlist and sign-off's early checks on it; sign-off's design
-# and bench checks on the RTL of releases 1.3 and 1.4, and the workload bench on it; and beside
+# and bench checks on the RTL of releases 1.3 and 1.4, and the workload bench on it; the reset
+# overrun bench on the RTL of releases 1.0, 1.3 and 1.4; and beside
 # these the 1 GHz grade through placement with the same checks, whose output is kept in its own
 # log and shown once both have ended.
 test: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
 	{ $(GRADE_MAKE) ci-flow flow-check equivalence early > $(GRADE_TEST_LOG) 2>&1; echo $$? > $(GRADE_TEST_LOG).status; } & \
-	    $(MAKE) --no-print-directory release-test grade-bench rep-ready-bench; status=$$?; \
+	    $(MAKE) --no-print-directory release-test grade-bench rep-ready-bench reset-overrun-bench; status=$$?; \
 	    wait; echo "release 1.3, the 1 GHz grade ($(GRADE_TEST_LOG)):"; cat $(GRADE_TEST_LOG); \
 	    test "$$(cat $(GRADE_TEST_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
 	    exit $$status
@@ -766,6 +767,23 @@ rep-ready-bench: grade-source
 	    $(call bench_run,$$dir,rcs_rep_ready_tb,+seed=$$seed +period_ns=$(REP_READY_PERIOD_NS)) \
 	        && echo "rep_ready bench, seed $$seed: passed" \
 	        || { echo "rep_ready bench, seed $$seed: failed ($$dir/sim.log)"; grep "^FAIL" $$dir/sim.log; status=1; }; \
+	done; exit $$status
+
+# Credit overruns at the edge before the core enters reset, which the reset must drop before they
+# are counted, on the RTL of release 1.0 at 1,111 ps and on that of releases 1.3 and 1.4 at
+# 1,000 ps. Sign-off runs the same bench as an extra bench of every release.
+RESET_OVERRUN_DIR = $(SIM_DIR)/reset_overrun
+.PHONY: reset-overrun-bench
+reset-overrun-bench: grade-source
+	@status=0; for part in release_1_0 releases_1_3_1_4; do \
+	    dir=$(RESET_OVERRUN_DIR)/$$part; mkdir -p $$dir; \
+	    if [ $$part = release_1_0 ]; then files="$(RTL_FILES)"; period=1.111; \
+	    else files="$(GRADE_RTL_FILES)"; period=1.0; fi; \
+	    printf '%s\n' sim/fakeregfile_128x64.sv sim/asap7_cells.sv $$files tests/rcs_reset_overrun_tb.sv \
+	        > $$dir/files.f; \
+	    $(call bench_run,$$dir,rcs_reset_overrun_tb,+seed=1 +period_ns=$$period) \
+	        && echo "reset overrun bench, $$part: passed" \
+	        || { echo "reset overrun bench, $$part: failed ($$dir/sim.log)"; grep "^FAIL" $$dir/sim.log; status=1; }; \
 	done; exit $$status
 
 # The grade's sign-off runs from this make, not from the grade's own call, whose settings would

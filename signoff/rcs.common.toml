@@ -1,4 +1,4 @@
-# rcs sign-off settings shared by release 1.0 and its ECOs
+# rcs sign-off settings shared by every release
 
 # The supplies enter from a flip-chip bump array with 43.2 um between bumps of one rail. VSS rows
 # sit half a pitch (21.6 um) north of VDD rows and 5.4 um east. Each bump is a 16 um pad centered
@@ -110,3 +110,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by place after global placement; scan_en holds them idle in functional use"
+
+# Credit overruns at the edge before the core enters reset, still on their way to ERR_FLAGS and
+# ERR_COUNT, must be lost with the reset.
+[[extra_bench]]
+top = "rcs_reset_overrun_tb"
+files = ["sim/fakeregfile_128x64.sv", "tests/rcs_reset_overrun_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"

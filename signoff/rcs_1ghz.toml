@@ -36,3 +36,10 @@ patch = "tests/faults/rep_ready_token_first.patch"
 build = "make grade-source"
 command = "make rep-ready-bench"
 says = "FAIL rep_ready low"
+
+# the credit overruns' event register keeps its value through a core reset: the reset overrun
+# bench must fail on the RTL of every release
+[[fault]]
+patch = "tests/faults/credit_event_no_reset.patch"
+command = "make reset-overrun-bench"
+says = "ERR_FLAGS reads 0x00000002, expected 0x00000000"

@@ -470,9 +470,23 @@ coverage and mutant checks, the flow through placement with the floorplan and
 scan check, equivalence of the placed netlist with the RTL, and sign-off's
 early checks on the placed layout; sign-off's design and bench checks on the
 RTL of releases 1.3 and 1.4 and its design check of release 1.4's
-configuration, and the workload bench at full load on that RTL; and beside
-these the 1 GHz grade through placement with its floorplan and scan check,
-equivalence and early checks.
+configuration, and the workload bench at full load on that RTL; the reset
+overrun bench on the RTL of releases 1.0, 1.3 and 1.4; and beside these the
+1 GHz grade through placement with its floorplan and scan check, equivalence
+and early checks.
+
+The reset overrun bench, `tests/rcs_reset_overrun_tb.sv`, floods every
+completion port with tokens regardless of credit and pulses `rst_n` for one to
+four cycles into the flood, so that ports overrun their credit at the edge at
+which `rst_n` is first sampled low. Those errors are still on their way to the
+counters when the core enters reset, and ERR_FLAGS and ERR_COUNT must read zero
+once it runs again (interface, Resets and First error). The bench fails if no
+port overran its credit at that edge. A flood without a reset, before and
+after, must count every overrun and every token taken. Sign-off runs it as an
+extra bench of every release, in its coverage and mutant checks. The sign-off
+of releases 1.0, 1.3 and 1.4 plants a fault that removes the reset of the credit
+overruns' event register in the APB register block, and the bench must fail
+on it.
 
 | Command | Result |
 | --- | --- |
@@ -494,6 +508,7 @@ equivalence and early checks.
 | `make grade-place`, `make grade-all`, `make grade-TARGET` | Any target above for the 1 GHz grade, release 1.3, under `build/grade/1ghz/` |
 | `make grade-signoff` | The grade's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
 | `make grade-source`, `make rep-ready-bench` | The RTL of releases 1.3 and 1.4 under `build/grade/1ghz/src/`, and the workload bench at full load on it |
+| `make reset-overrun-bench` | The reset overrun bench on the RTL of release 1.0 and on that of releases 1.3 and 1.4 |
 | `make grade-bench` | Sign-off's design and bench checks on that RTL, and its design check of release 1.4's configuration |
 | `make at900-layout`, `make at900-views`, `make at900-TARGET` | Release 1.3's routed layout copied under `build/grade/1ghz_at_900mhz/flow/`, and any target above that reads a routed layout, for release 1.4 |
 | `make at900-signoff` | Release 1.4's views, sign-off and the project's own scripts on it (also run by `make signoff`) |
