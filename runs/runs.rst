@@ -274,3 +274,12 @@ typical-only Liberty and are estimates.
      - 0 (router)
      - 7,362
      - Run 17: release 1.4, the mended layout at 900 MHz
+   * - 18, releases 1.0, 1.3 and 1.4 with the reset overrun bench (release 1.4's figures)
+     - whole sign-off in ``make signoff``, PASS; no layout change
+     - +135.6
+     - 0
+     - +9.1
+     - 3 (global route, run 16)
+     - 0 (router)
+     - 7,362
+     - Run 18: credit overruns into a core reset

@@ -15,8 +15,8 @@ the routed layout of release 1.3, the block's 1 GHz grade, signed off with
 constraints at 900 MHz against the 900 MHz limits. Its child banks read their
 free lists ahead of token operations, so that `rep_ready` stays high at full
 load, as the interface requires. `make signoff` from a clean checkout of commit
-519b0ef gives SIGNOFF PASS for it, and the project's own scripts pass (run 17).
-The table gives each target against that run. Release 1.3 is the same layout
+fb1debd gives SIGNOFF PASS for it, and the project's own scripts pass (run 18,
+which repeats run 17's figures). The table gives each target against run 17. Release 1.3 is the same layout
 at 1 GHz (section Release 1.3). Releases 1.0 to 1.2 are the earlier releases at 900 MHz: release
 1.0 is the first layout, and releases 1.1 and 1.2 are ECOs on it. The hand-off
 constraints of releases 1.3 and 1.4, as `make signoff` builds them, read
@@ -301,6 +301,9 @@ SIGNOFF PASS for `signoff/rcs.toml`, `signoff/rcs_1ghz.toml` and
 view check passed (release 1.0 lists its known hold misses, releases 1.3 and
 1.4 their two model misses). `signoff run signoff/rcs_1ghz_at_900mhz.toml
 --release` then passed in the same checkout and build, 31 checks (run 17).
+From a clean checkout of commit fb1debd, which adds the reset overrun bench and
+its fault, `make signoff` gave the same three passes in 1 h 18 min, and
+`--release` passed again for releases 1.3 and 1.4 (run 18).
 Nothing is pending in signoff/pending.
 
 The ECOs that made releases 1.1 and 1.2, with their scripts, patches,
