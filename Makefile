@@ -352,13 +352,13 @@ signoff-source:
 # The test command: sign-off's source checks of release 1.0, the flow through placement with its
 # checks, equivalence of the placed netlist and sign-off's early checks on it; sign-off's design
 # and bench checks on the RTL of releases 1.3 and 1.4, and the workload bench on it; the reset
-# overrun bench on the RTL of releases 1.0, 1.3 and 1.4; and beside
+# overrun and reset events benches on the RTL of releases 1.0, 1.3 and 1.4; and beside
 # these the 1 GHz grade through placement with the same checks, whose output is kept in its own
 # log and shown once both have ended.
 test: eco-source grade-source $(FLOW_DIR)/floorplan.odb
 	@mkdir -p $(BUILD)/signoff
 	{ $(GRADE_MAKE) ci-flow flow-check equivalence early > $(GRADE_TEST_LOG) 2>&1; echo $$? > $(GRADE_TEST_LOG).status; } & \
-	    $(MAKE) --no-print-directory release-test grade-bench rep-ready-bench reset-overrun-bench; status=$$?; \
+	    $(MAKE) --no-print-directory release-test grade-bench rep-ready-bench reset-overrun-bench reset-events-bench; status=$$?; \
 	    wait; echo "release 1.3, the 1 GHz grade ($(GRADE_TEST_LOG)):"; cat $(GRADE_TEST_LOG); \
 	    test "$$(cat $(GRADE_TEST_LOG).status)" = 0 || { echo "failed: release 1.3"; status=1; }; \
 	    exit $$status
@@ -772,10 +772,13 @@ rep-ready-bench: grade-source
 # Credit overruns at the edge before the core enters reset, which the reset must drop before they
 # are counted, on the RTL of release 1.0 at 1,111 ps and on that of releases 1.3 and 1.4 at
 # 1,000 ps. Sign-off runs the same bench as an extra bench of every release.
+# RESET_BENCH_PARTS names the RTL that both reset benches run on.
 RESET_OVERRUN_DIR = $(SIM_DIR)/reset_overrun
+RESET_BENCH_PARTS ?= release_1_0 releases_1_3_1_4
+RESET_BENCH_NEEDS = $(if $(filter releases_1_3_1_4,$(RESET_BENCH_PARTS)),grade-source)
 .PHONY: reset-overrun-bench
-reset-overrun-bench: grade-source
-	@status=0; for part in release_1_0 releases_1_3_1_4; do \
+reset-overrun-bench: $(RESET_BENCH_NEEDS)
+	@status=0; for part in $(RESET_BENCH_PARTS); do \
 	    dir=$(RESET_OVERRUN_DIR)/$$part; mkdir -p $$dir; \
 	    if [ $$part = release_1_0 ]; then files="$(RTL_FILES)"; period=1.111; \
 	    else files="$(GRADE_RTL_FILES)"; period=1.0; fi; \
@@ -784,6 +787,24 @@ reset-overrun-bench: grade-source
 	    $(call bench_run,$$dir,rcs_reset_overrun_tb,+seed=1 +period_ns=$$period) \
 	        && echo "reset overrun bench, $$part: passed" \
 	        || { echo "reset overrun bench, $$part: failed ($$dir/sim.log)"; grep "^FAIL" $$dir/sim.log; status=1; }; \
+	done; exit $$status
+
+# Every kind of counted event on its way to the registers when the core enters reset, which the
+# reset must drop, on the RTL of release 1.0 at 1,111 ps, where ERR_FIRST is refused, and on that
+# of releases 1.3 and 1.4 at 1,000 ps, where it must read zero after the sweep. Sign-off runs the
+# same bench as an extra bench of every release.
+RESET_EVENTS_DIR = $(SIM_DIR)/reset_events
+.PHONY: reset-events-bench
+reset-events-bench: $(RESET_BENCH_NEEDS)
+	@status=0; for part in $(RESET_BENCH_PARTS); do \
+	    dir=$(RESET_EVENTS_DIR)/$$part; mkdir -p $$dir; \
+	    if [ $$part = release_1_0 ]; then files="$(RTL_FILES)"; args="+period_ns=1.111"; \
+	    else files="$(GRADE_RTL_FILES)"; args="+period_ns=1.0 +err_first=1"; fi; \
+	    printf '%s\n' sim/fakeregfile_128x64.sv sim/asap7_cells.sv $$files tests/rcs_reset_events_tb.sv \
+	        > $$dir/files.f; \
+	    $(call bench_run,$$dir,rcs_reset_events_tb,+seed=1 $$args) \
+	        && echo "reset events bench, $$part: passed" \
+	        || { echo "reset events bench, $$part: failed ($$dir/sim.log)"; grep "^FAIL" $$dir/sim.log; status=1; }; \
 	done; exit $$status
 
 # The grade's sign-off runs from this make, not from the grade's own call, whose settings would

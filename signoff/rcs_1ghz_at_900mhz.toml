@@ -43,3 +43,30 @@ says = "FAIL rep_ready low"
 patch = "tests/faults/credit_event_no_reset.patch"
 command = "make reset-overrun-bench"
 says = "ERR_FLAGS reads 0x00000002, expected 0x00000000"
+
+# Every kind of counted event on its way to the registers when the core enters reset must be lost
+# with the reset, and ERR_FIRST must read zero after the sweep.
+[[extra_bench]]
+top = "rcs_reset_events_tb"
+files = ["sim/fakeregfile_128x64.sv", "tests/rcs_reset_events_tb.sv"]
+plusargs = ["+err_first=1"]
+timescale = "1ns/1ps"
+
+# the empty requests' event register keeps its value through a core reset: the reset events
+# bench must fail on the RTL of every release
+[[fault]]
+patch = "tests/faults/empty_event_no_reset.patch"
+command = "make reset-events-bench"
+says = "ERR_FLAGS reads 0x00000100, expected 0x00000000"
+
+# the free-list reads' event register keeps its value through a core reset
+[[fault]]
+patch = "tests/faults/popped_event_no_reset.patch"
+command = "make reset-events-bench"
+says = "POP_COUNT reads 0x00000002, expected 0x00000000"
+
+# the count stage of the free-list reads keeps its value through a core reset
+[[fault]]
+patch = "tests/faults/pop_stage_no_reset.patch"
+command = "make reset-events-bench"
+says = "POP_COUNT reads 0x00000002, expected 0x00000000"

@@ -31,3 +31,11 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 256
+
+# Every kind of counted event on its way to the registers when the core enters reset must be lost
+# with the reset, and ERR_FIRST must read zero after the sweep.
+[[extra_bench]]
+top = "rcs_reset_events_tb"
+files = ["sim/fakeregfile_128x64.sv", "tests/rcs_reset_events_tb.sv"]
+plusargs = ["+err_first=1"]
+timescale = "1ns/1ps"
