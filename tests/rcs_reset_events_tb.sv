@@ -17,6 +17,7 @@ module rcs_reset_events_tb;
   localparam int APB_TIMEOUT_PCLK = 50;
   localparam real PCLK_PERIOD = 10.0;
   localparam int FILL_CHILDREN = 1900;
+  localparam int PRINT_LIMIT = 50;
 
   localparam bit [11:0] REG_STATUS = 12'h004;
   localparam bit [11:0] REG_INJECT = 12'h008;
@@ -98,6 +99,7 @@ module rcs_reset_events_tb;
   bit [15:0] bitmap_ports = 16'hFFFF;
   bit [15:0] tok_ports = 16'hFFFF;
   bit        hold_releases = 1'b0;
+  bit        hold_entry = 1'b0;
   int        add_parents [$];
 
   // sender state
@@ -105,6 +107,7 @@ module rcs_reset_events_tb;
   bit        reset_seen = 1'b0;
   bit        late_stop = 1'b0;
   bit        entry_due = 1'b0;
+  longint    low_edge = 0;
   int        down_edges = 0;
   request_t  inflight [$];
   request_t  pending;
@@ -145,6 +148,7 @@ module rcs_reset_events_tb;
   int     h_completed [HISTORY];
   int     h_releases [HISTORY];
   int     h_overruns [HISTORY];
+  int     h_waiting [HISTORY];
   longint entry_edge = 0;
 
   // token on each port in the current cycle
@@ -153,7 +157,8 @@ module rcs_reset_events_tb;
 
   function automatic void fail(string message);
     failures++;
-    $display("FAIL edge %0d: %s", edge_count, message);
+    if (failures <= PRINT_LIMIT) $display("FAIL edge %0d: %s", edge_count, message);
+    if (failures == PRINT_LIMIT) $display("further failures are counted only");
   endfunction
 
   // draw a number, splitmix64
@@ -253,7 +258,10 @@ module rcs_reset_events_tb;
   // take the handles of the request two edges back
   function automatic void take_handles();
     request_t request;
-    if (inflight.size() == 0 || inflight[0].due != edge_count) return;
+    if (inflight.size() == 0 || inflight[0].due != edge_count) begin
+      if (rep_handles !== '0) fail($sformatf("rep_handles %06h with no request due", rep_handles));
+      return;
+    end
     request = inflight.pop_front();
     if ($isunknown(rep_handles)) begin
       fail($sformatf("rep_handles unknown: %h", rep_handles));
@@ -394,6 +402,7 @@ module rcs_reset_events_tb;
     h_completed[slot] = 0;
     h_releases[slot] = 0;
     h_overruns[slot] = 0;
+    h_waiting[slot] = int'(rel_valid === 1'b1 && !rel_ready);
 
     // Stop the senders at the first edge with rst_n low, or with late_stop at the next one, where
     // the core enters reset, since a neighbour may still send in that cycle.
@@ -403,6 +412,7 @@ module rcs_reset_events_tb;
         enter = 1'b1;
         entry_due = 1'b0;
       end else if (rst_n === 1'b0) begin
+        low_edge = edge_count;
         if (late_stop) entry_due = 1'b1;
         else enter = 1'b1;
       end
@@ -426,6 +436,9 @@ module rcs_reset_events_tb;
         if (pending_valid && rep_valid && rep_ready === 1'b1) h_requests[slot]++;
         if (rel_valid === 1'b1 && rel_ready) h_releases[slot]++;
       end
+      // check the outputs from the second edge in reset to the end of the sweep
+      if (edge_count >= low_edge + 3 && (rep_handles !== '0 || rel_valid !== 1'b0 || rep_ready !== 1'b0))
+        fail($sformatf("rep_handles %06h, rel_valid %b, rep_ready %b in reset", rep_handles, rel_valid, rep_ready));
       if (enter || rst_n === 1'b0) begin
         reset_seen = 1'b1;
         down_edges = DOWN_EDGES;
@@ -749,7 +762,7 @@ module rcs_reset_events_tb;
         req_budget = -1;
       end
       K_TRAFFIC, K_RELEASE: begin
-        hold_releases = 1'b0;
+        hold_releases = hold_entry;
         req_mode = R_NEW;
         req_budget = -1;
         tok_mode = T_OWED;
@@ -774,7 +787,7 @@ module rcs_reset_events_tb;
         K_PARENT_INVALID, K_PARENT_PARITY: seen = h_completed[slot] > 0;
         K_EMPTY, K_FREE_LIST: seen = h_requests[slot] > 0;
         K_TRAFFIC: seen = h_requests[slot] > 0 && h_bits[slot] > 0 && h_completed[slot] > 0;
-        K_RELEASE: seen = h_releases[slot] > 0;
+        K_RELEASE: seen = hold_entry ? h_waiting[slot] > 0 : h_releases[slot] > 0;
         default: seen = 1'b0;
       endcase
       if (!seen) fail($sformatf("%s: no event at edge %0d, %0d before the senders stopped (requests %0d, tokens %0d, overruns %0d, bits %0d, completions %0d, releases %0d)",
@@ -827,9 +840,10 @@ module rcs_reset_events_tb;
   endtask
 
   // run a kind into a core reset and check that the counts read zero
-  task automatic reset_trial(kind_t kind, string name, int lead, int cycles, real phase, bit late);
+  task automatic reset_trial(kind_t kind, string name, int lead, int cycles, real phase, bit late, bit hold);
     setup(kind);
     late_stop = late;
+    hold_entry = hold;
     start_stimulus(kind);
     repeat (lead) @(posedge clk);
     #(phase * period_ns);
@@ -839,10 +853,13 @@ module rcs_reset_events_tb;
     #(phase * period_ns);
     rst_n = 1'b1;
     check_entry(kind, name);
+    hold_releases = 1'b0;
     wait_running();
     late_stop = 1'b0;
-    $display("%s: senders stopped at edge %0d, %s, rst_n low for %0d cycles, %0d edges into the stimulus", name,
-             entry_edge, late ? "the core's entry into reset" : "the first with rst_n sampled low", cycles, lead);
+    hold_entry = 1'b0;
+    $display("%s: senders stopped at edge %0d, %s, rst_n low for %0d cycles, %0d edges into the stimulus%s", name,
+             entry_edge, late ? "the core's entry into reset" : "the first with rst_n sampled low", cycles, lead,
+             hold ? ", releases held" : "");
     expect_zero();
   endtask
 
@@ -888,7 +905,8 @@ module rcs_reset_events_tb;
       kind = kind_t'(k);
       counted_run(kind, names[k], leads[k]);
       for (int trial = 0; trial < TRIALS; trial++)
-        reset_trial(kind, names[k], leads[k] + trial % 3, 1 + trial % 4, 0.15 + 0.2 * trial, trial % 2 == 1);
+        reset_trial(kind, names[k], leads[k] + trial % 3, 1 + trial % 4, 0.15 + 0.2 * trial, trial % 2 == 1,
+                    kind == K_RELEASE && trial >= 2);
     end
 
     if (failures != 0) begin
