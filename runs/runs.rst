@@ -283,3 +283,12 @@ typical-only Liberty and are estimates.
      - 0 (router)
      - 7,362
      - Run 18: credit overruns into a core reset
+   * - 19, releases 1.0, 1.3 and 1.4 with the reset events bench (release 1.4's figures)
+     - whole sign-off in ``make signoff``, PASS; no layout change
+     - +135.6
+     - 0
+     - +9.1
+     - 3 (global route, run 16)
+     - 0 (router)
+     - 7,362
+     - Run 19: every counted event into a core reset

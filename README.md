@@ -15,7 +15,7 @@ the routed layout of release 1.3, the block's 1 GHz grade, signed off with
 constraints at 900 MHz against the 900 MHz limits. Its child banks read their
 free lists ahead of token operations, so that `rep_ready` stays high at full
 load, as the interface requires. `make signoff` from a clean checkout of commit
-fb1debd gives SIGNOFF PASS for it, and the project's own scripts pass (run 18,
+3f01c8f gives SIGNOFF PASS for it, and the project's own scripts pass (run 19,
 which repeats run 17's figures). The table gives each target against run 17. Release 1.3 is the same layout
 at 1 GHz (section Release 1.3). Releases 1.0 to 1.2 are the earlier releases at 900 MHz: release
 1.0 is the first layout, and releases 1.1 and 1.2 are ECOs on it. The hand-off
@@ -303,7 +303,10 @@ view check passed (release 1.0 lists its known hold misses, releases 1.3 and
 --release` then passed in the same checkout and build, 31 checks (run 17).
 From a clean checkout of commit fb1debd, which adds the reset overrun bench and
 its fault, `make signoff` gave the same three passes in 1 h 18 min, and
-`--release` passed again for releases 1.3 and 1.4 (run 18).
+`--release` passed again for releases 1.3 and 1.4 (run 18). From a clean
+checkout of commit 3f01c8f, which adds the reset events bench and its three
+faults, `make signoff` gave the same three passes in 1 h 29 min, and
+`--release` passed again for releases 1.3 and 1.4 (run 19).
 Nothing is pending in signoff/pending.
 
 The ECOs that made releases 1.1 and 1.2, with their scripts, patches,
@@ -341,6 +344,16 @@ testbench still give the RTL of releases 1.3 and 1.4.
   outputs of the last token operation keep the gate open until the free-list
   read issues. The term is kept, and the freelist run's idle-refill case does
   not tell the two apart.
+- The reset line probe (run 19) removes each reset assignment of the RTL in
+  turn. In two states from zeros the reset events bench catches 74 of release
+  1.0's 137 and 77 of the 142 of releases 1.3 and 1.4. Eleven more, among them
+  the sweep counters, the banks' create valid bits and the running flag, fail
+  only in the four-state simulator, by an unknown value read after power-up.
+  No reset bench fails on the other 52 (54): mostly data beside a reset valid
+  bit, round-robin start pointers and registers loaded at every edge. Run 19
+  gives the reason from the RTL where one was read; the rest were not shown to
+  be unseen from the ports. The reset of the error 6 event register is caught
+  only in four states, since error 6 cannot be provoked.
 - The specification bounds neither latency nor throughput under contention and
   says nothing of crossbar fairness between ports.
 - The cells fill 51.6% of the frozen core, against 54% at RTL freeze, since the
@@ -474,9 +487,9 @@ scan check, equivalence of the placed netlist with the RTL, and sign-off's
 early checks on the placed layout; sign-off's design and bench checks on the
 RTL of releases 1.3 and 1.4 and its design check of release 1.4's
 configuration, and the workload bench at full load on that RTL; the reset
-overrun bench on the RTL of releases 1.0, 1.3 and 1.4; and beside these the
-1 GHz grade through placement with its floorplan and scan check, equivalence
-and early checks.
+overrun and reset events benches on the RTL of releases 1.0, 1.3 and 1.4; and
+beside these the 1 GHz grade through placement with its floorplan and scan
+check, equivalence and early checks.
 
 The reset overrun bench, `tests/rcs_reset_overrun_tb.sv`, floods every
 completion port with tokens regardless of credit and pulses `rst_n` for one to
@@ -490,6 +503,32 @@ extra bench of every release, in its coverage and mutant checks. The sign-off
 of releases 1.0, 1.3 and 1.4 plants a fault that removes the reset of the credit
 overruns' event register in the APB register block, and the bench must fail
 on it.
+
+The reset events bench, `tests/rcs_reset_events_tb.sv`, carries every kind of
+counted event into a core reset. Each kind keeps one event going at every edge
+until the senders stop: credit overruns, tokens of bad format, tokens for
+children that are not live, for live children whose port bit is clear and for
+children written with bad parity, children that complete and name a parent
+that is not live or one with bad parity, empty requests, creates with
+completions, releases from a backlog, and creates that read the free lists. The
+senders stop at the first edge at which `rst_n` is sampled low, or in every
+other trial one edge later, at the edge at which the core enters reset. Two of
+the release trials hold `rel_ready` low into the reset instead. From the second
+edge in reset to the end of the sweep, `rep_handles` must read zero and
+`rel_valid` and `rep_ready` low, and no release may follow the sweep. After the
+sweep, ERR_FLAGS, ERR_COUNT, CMP_COUNT, REL_COUNT, CHILD_COUNT, POP_COUNT and
+INJECT must read zero, and so must ERR_FIRST from release 1.1 on (release 1.0
+refuses it). A trial fails if the kind's events did not reach the ports at
+each of the eight edges before the senders stopped. Before its reset trials,
+each kind runs once without a reset, and the registers must then count its
+events exactly. Error 6 (parent count zero) cannot be reached from the ports,
+so no bench carries it into a reset. Sign-off runs the bench as an extra bench
+of every release, and the sign-off of releases 1.0, 1.3 and 1.4 plants three
+faults that remove the reset of the empty requests' and free-list reads'
+event registers and of the free-list reads' count stage, on which the bench
+must fail. `tests/reset_fault_probe` removes each reset assignment of the RTL in
+turn and shows which of the two reset benches fail, in the simulator and in
+two states from a start of zeros (run 19).
 
 | Command | Result |
 | --- | --- |
@@ -511,7 +550,8 @@ on it.
 | `make grade-place`, `make grade-all`, `make grade-TARGET` | Any target above for the 1 GHz grade, release 1.3, under `build/grade/1ghz/` |
 | `make grade-signoff` | The grade's sign-off and the project's own scripts on its layout (also run by `make signoff`) |
 | `make grade-source`, `make rep-ready-bench` | The RTL of releases 1.3 and 1.4 under `build/grade/1ghz/src/`, and the workload bench at full load on it |
-| `make reset-overrun-bench` | The reset overrun bench on the RTL of release 1.0 and on that of releases 1.3 and 1.4 |
+| `make reset-overrun-bench`, `make reset-events-bench` | The reset overrun and reset events benches on the RTL of release 1.0 and on that of releases 1.3 and 1.4 |
+| `tests/reset_fault_probe --out DIR FILE...` | Each reset assignment of the RTL files removed in turn, against both reset benches (`--grade` for the RTL of releases 1.3 and 1.4) |
 | `make grade-bench` | Sign-off's design and bench checks on that RTL, and its design check of release 1.4's configuration |
 | `make at900-layout`, `make at900-views`, `make at900-TARGET` | Release 1.3's routed layout copied under `build/grade/1ghz_at_900mhz/flow/`, and any target above that reads a routed layout, for release 1.4 |
 | `make at900-signoff` | Release 1.4's views, sign-off and the project's own scripts on it (also run by `make signoff`) |
